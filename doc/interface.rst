@@ -168,7 +168,7 @@ Each reset is asserted asynchronously and released synchronously to its own cloc
      - What it clears
      - What it keeps
    * - ``rst_n`` alone
-     - the slices' row buffers and mask pipelines, the corrector pipeline, the sequencer, the gearbox, the fill count, the row FIFO (it is emptied), the core side of the APB bridge, ``STATUS``, ``STRIPE``, ``ROW_COUNT`` and ``STEP_COUNT``. Any stripe ends.
+     - the slices' row-buffer fill state and mask pipelines (row-buffer contents are discarded, not cleared), the corrector pipeline, the sequencer, the gearbox, the fill count, the row FIFO (it is emptied), the core side of the APB bridge, ``STATUS``, ``STRIPE``, ``ROW_COUNT`` and ``STEP_COUNT``. Any stripe ends.
      - the coefficients, the disable map and the row history contents. ``RESET_FLAGS.CORE_RESET`` is set.
    * - ``link_rst_n`` alone
      - the FIFO write side, the link word count and the FIFO contents. A row that the gearbox has started is finished with zero pixels and written as a blank row. The stripe ends: rows already complete in the row buffers are still written by the following steps, and the gearbox takes no further row. ``STATUS.LINK_RESET`` is set.

@@ -92,7 +92,9 @@ Write. An operation sampled at edge ``Q`` with ``op_write`` = 1 is captured by a
 
 Read. An operation sampled at edge ``Q`` with ``op_write`` = 0 is captured by the SRAMs at edge ``Q+1``. The 1,280 read bits are registered at edge ``Q+2``. At edge ``Q+3`` the mask register takes bit ``c`` = (gray level of column ``c`` > ``op_entry``) and not disable bit ``c``, or 0 when ``op_blank`` = 1, with ``mask_entry`` = ``op_entry`` and ``mask_valid`` = 1. At every edge with no read to present, ``mask_valid`` is 0 and ``mask_bits`` and ``mask_entry`` keep their values. A write and a read of the same address in consecutive slots are in order, since the SRAM completes the write at the edge before it captures the read.
 
-Configuration. ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are sampled at edge ``Q``, and the disable map changes at edge ``Q+1``, in time for a mask registered at edge ``Q+2``. ``cfg_rdata`` is registered at every edge from the sampled address, so it is valid two edges after ``cfg_addr`` is presented. The disable map has no reset.
+A chunk 31 switches the fill buffer whether or not the other chunks of the row arrived, and on a write bits 4:1 of ``op_entry`` are ignored.
+
+Configuration. ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are sampled at edge ``Q``, and the disable map changes at edge ``Q+1``, in time for a mask registered at edge ``Q+2``. ``cfg_rdata`` is registered at every edge from the sampled address, so it is valid two edges after ``cfg_addr`` is presented. A read and a write of the same word sampled at the same edge return the old word. The disable map has no reset.
 
 dose_corrector
 --------------

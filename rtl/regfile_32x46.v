@@ -1,0 +1,24 @@
+module regfile_32x46 (
+    input  wire        wclk,
+    input  wire        wen,
+    input  wire [4:0]  waddr,
+    input  wire [45:0] wdata,
+    input  wire        rclk,
+    input  wire        ren,
+    input  wire [4:0]  raddr,
+    output wire [45:0] rdata
+);
+
+    fakeregfile_32x46 u_macro (
+        .wclk      (wclk),
+        .wen_in    (wen),
+        .waddr_in  (waddr),
+        .wdata_in  (wdata),
+        .wmask_in  ({46{1'b1}}),
+        .rclk      (rclk),
+        .ren_in    (ren),
+        .raddr_in  (raddr),
+        .rdata_out (rdata)
+    );
+
+endmodule

@@ -1,0 +1,1 @@
+localparam integer SLICE_COLUMNS = 256;
