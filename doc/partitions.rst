@@ -129,7 +129,7 @@ dose_corrector
    * - ``coef_req``
      - in
      - 1
-     - one-cycle request for a coefficient access, only while ``busy`` = 0 and no chunk is in the pipeline
+     - one-cycle request for a coefficient access, only when no chunk is in the pipeline and ``busy`` has fallen after the previous request. The corrector keeps its own copy of ``coef_write``, ``coef_addr`` and ``coef_wdata``.
    * - ``coef_write``
      - in
      - 1
@@ -171,7 +171,7 @@ dose_corrector
      - 2 each
      - scan chains, stitched after synthesis
 
-Pipeline. A chunk sampled at its input pins at edge ``P`` appears on ``out_data``, ``out_valid`` and ``out_chunk`` after edge ``P+4``, with no stall. The coefficient memories are two ``fakeram7_64x256``. Memory A holds columns of slices 0 and 1, memory B those of slices 2 and 3. Address ``{set, k}`` holds the sixteen columns that chunk ``k`` carries, lane ``l`` (bits ``16l+15:16l``) for slice ``2m + (l div 8)`` of memory ``m``, column ``8k + (l mod 8)`` of that slice. The address captured by both memories at edge ``P+1`` is ``{pix_set, pix_chunk}`` from the input register.
+Pipeline. A chunk sampled at its input pins at edge ``P`` appears on ``out_data``, ``out_valid`` and ``out_chunk`` after edge ``P+4``, with no stall. While ``out_valid`` is 0, ``out_data`` and ``out_chunk`` are undefined. The coefficient memories are two ``fakeram7_64x256``. Memory A holds columns of slices 0 and 1, memory B those of slices 2 and 3. Address ``{set, k}`` holds the sixteen columns that chunk ``k`` carries, lane ``l`` (bits ``16l+15:16l``) for slice ``2m + (l div 8)`` of memory ``m``, column ``8k + (l mod 8)`` of that slice. The address captured by both memories at edge ``P+1`` is ``{pix_set, pix_chunk}`` from the input register.
 
 Coefficient access. APB word ``n`` lives in memory ``n[8]`` at address ``{n[9], n[6:2]}``, lanes ``(n[7] * 8 + 2 n[1:0])`` and the next one. A read returns those 32 bits. A write reads the memory word, replaces the 32 bits and writes it back.
 
