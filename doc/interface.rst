@@ -179,8 +179,8 @@ Each reset is asserted asynchronously and released synchronously to its own cloc
 
 Port behaviour during and after a reset:
 
-* ``link_ready`` is 0 while ``link_rst_n`` or ``rst_n`` is low and until the row FIFO has been emptied after the later of the two releases. It rises within 40 ``link_clk`` cycles of the last release.
-* ``pready`` is 0 while ``presetn`` is low and until its synchronized release, at most 3 ``pclk`` cycles after ``presetn`` rises.
+* ``link_ready`` falls within 10 ns of ``link_rst_n`` or ``rst_n`` falling, because each reset reaches its logic through synchronizers. It stays 0 until the row FIFO has been emptied after the later of the two releases, and rises within 40 ``link_clk`` cycles of the last release.
+* ``pready`` falls within 3 ``pclk`` cycles of ``presetn`` falling and stays 0 until the synchronized release, at most 5 ``pclk`` cycles after ``presetn`` rises.
 * While the core is in reset, and until the APB side has seen its release (at most 4 ``pclk`` cycles after ``rst_n`` rises), every access to a core-side register completes with ``pslverr`` = 1, changes nothing and reads 0. Accesses to ``RESET_FLAGS`` complete normally.
 * ``arr_valid`` is 0 from the first ``clk`` edge at which the core reset is seen (at most 4 cycles after ``rst_n`` falls) until the first step after the release. A request that arrives during a core reset is ignored.
 
@@ -214,7 +214,7 @@ Every step first writes one row to the history, then reads 31 rows from it. The 
 
 The fill count is the number of rows written since the first row of the latest stripe, the current step's row included, and stops at 63. Writing a stripe's first row sets it to 1. A core reset sets it to 0, so no mask shows a row from before a reset or from before the stripe.
 
-The feeder holds up to two rows in its row buffers. It starts a row of the active stripe when the row's first word is in the FIFO and a row buffer is free, and a step frees the buffer whose row it writes. A started row is complete 48 ``clk`` cycles after its last word is transferred on the link, or 48 cycles after the step that freed its buffer, whichever is later. A step whose request is sampled after that writes the row. A step whose request is sampled earlier may write the row or a blank row. With the link at full rate or at 20 words in 24 ``link_clk`` cycles, and requests every 32 cycles, every step of a stripe after its first row finds a complete row.
+The feeder holds up to two rows in its row buffers. It starts a row of the active stripe when the row's first word is in the FIFO and a row buffer is free, and a step frees the buffer whose row it writes. A started row is complete 48 ``clk`` cycles after its last word is transferred on the link, or 48 cycles after the edge that sampled the request of the step that freed its buffer, whichever is later. A step whose request is sampled after that writes the row. A step whose request is sampled earlier may write the row or a blank row. With the link at full rate or at 20 words in 24 ``link_clk`` cycles, and requests every 32 cycles, every step of a stripe after its first row finds a complete row.
 
 Correction
 ----------

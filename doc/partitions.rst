@@ -86,7 +86,7 @@ tdi_slice
      - 4 each
      - scan chains, stitched after synthesis
 
-Row fill. A row arrives as chunks 0 to 31 on consecutive cycles. The chunk sampled at edge ``Q`` is loaded into the 40-bit group ``in_chunk`` of the fill buffer at edge ``Q+1``, through that group's clock gate. The fill buffer is buffer 0 after reset, and the slice switches to the other buffer after loading chunk 31. The top always sends whole rows, so the fill buffer of every slice alternates 0, 1, 0, 1 from the core reset on. A buffer whose last chunk was loaded at edge ``Q+1`` can be written to the history by an operation sampled at edge ``Q+1`` or later.
+Row fill. A row arrives as chunks 0 to 31 in order, on consecutive cycles unless the row FIFO runs short, in which case gaps of any length can occur. The chunk sampled at edge ``Q`` is loaded into the 40-bit group ``in_chunk`` of the fill buffer at edge ``Q+1``, through that group's clock gate. The fill buffer is buffer 0 after reset, and the slice switches to the other buffer after loading chunk 31. The top always sends whole rows, so the fill buffer of every slice alternates 0, 1, 0, 1 from the core reset on. A buffer whose last chunk was loaded at edge ``Q+1`` can be written to the history by an operation sampled at edge ``Q+1`` or later.
 
 Write. An operation sampled at edge ``Q`` with ``op_write`` = 1 is captured by all five history SRAMs at edge ``Q+1`` at address ``op_addr``. The data are the row buffer that ``op_entry[0]`` names, or zero when ``op_blank`` = 1. The history holds one row per address, gray-level bit ``b`` of column ``c`` in bit ``c`` of SRAM ``b``.
 

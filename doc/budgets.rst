@@ -1,0 +1,97 @@
+Partition port budgets
+======================
+
+Every port of ``tdi_slice`` and ``dose_corrector`` is timed against ``clk`` alone. Each partition input is sampled by a register inside the partition at the next edge, and each output comes from a register, so a net between two partitions, or between a partition and a top-level register, has one full cycle. That cycle is shared out between the launching side, the top-level wire and the capturing side. The mask outputs of the slice are the exception, because they leave the die at the top's array ports without another register.
+
+The budgets below are used as written in ``constraints/tdi_slice.func.sdc`` and ``constraints/dose_corrector.func.sdc``, and the same figures bind the partitions' sign-off configurations.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Reference
+     - Maximum delay
+     - Minimum delay
+   * - every input but ``clk`` and ``scan_en``
+     - in
+     - mean clock arrival
+     - 770 ps
+     - 0 ps
+   * - every output but the slice's mask
+     - out
+     - mean clock arrival
+     - 720 ps
+     - 0 ps
+   * - ``mask_bits``, ``mask_entry``, ``mask_valid`` (slice)
+     - out
+     - ``clk`` pin
+     - 450 ps
+     - 200 ps
+   * - every port in shift mode
+     - in, out
+     - mean clock arrival
+     - 5,000 ps
+     - 0 ps
+
+``scan_en`` is held by case analysis in both modes and has no delay. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs drive 10 fF, as at the top level.
+
+Register-to-register ports
+--------------------------
+
+A port budget counts from the mean clock arrival at the partition's registers, so the partition answers only for its own path between the port register and the pin. The top balances its tree to the partitions' internal insertion, and the difference between the mean arrivals at the two ends of a net is charged to the top.
+
+With a 1,000 ps period and 30 ps of setup uncertainty, 970 ps are shared as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Budget
+     - What it covers
+   * - launching side, inside the partition
+     - 250 ps
+     - clock-to-output of the port register (about 55 ps at SS), the output buffer, the wire to the pin, and up to 50 ps by which the port register may be clocked after the mean
+   * - top level
+     - 520 ps
+     - the top-level wire and its repeaters, and the difference between the mean clock arrivals of the two ends (at most 100 ps, the skew target of the ``clk`` domain)
+   * - capturing side, inside the partition
+     - 200 ps
+     - the input buffer, the wire to the port register, its setup time (about 20 ps at SS), and up to 50 ps by which the register may be clocked before the mean
+
+The input delay is therefore 970 - 200 = 770 ps, and the output delay 970 - 250 = 720 ps.
+
+The top's share follows from the floorplan. The longest partition net runs from the register bridge at the west edge to the far slice, about 450 um. The corrector's streams fan out about 150 um each way from the corrector's north side and reach the outer slices' south edges within about 250 um, and the sequencer's operation bus is as long. A ``BUFx4_ASAP7_75t_L`` every 100 um on M4 (0.020 ohm and 0.19 fF per um in the platform's RC table) gives about 45 ps of cell delay at SS into 20 fF, plus 19 ps of wire delay, which is about 0.65 ps/um. The 450 um net then takes about 290 ps, or 305 ps derated by 5%. With 100 ps of skew between the two ends it needs 405 ps of the 520, which leaves 115 ps for detours around the partitions. These wire figures are hand estimates from the Liberty tables and the RC table, not measured on a layout.
+
+Holding is the partition's task at its own ports. A minimum delay of 0 ps on inputs makes the partition hold every input path against its own port registers. A minimum of 0 ps on outputs requires the output to change no earlier than 10 ps (the hold uncertainty) after the mean arrival, which any register meets. What the top adds, the wire and any skew between the two ends, is repaired at the top.
+
+The partition's reset input ``rst_n`` carries the synchronized core reset from the top's ``reset_sync`` and is an ordinary synchronous input with the same budget.
+
+Mask outputs
+------------
+
+``mask_bits``, ``mask_entry`` and ``mask_valid`` drive the top's ``arr_mask``, ``arr_entry`` and ``arr_valid`` through a port buffer and about 2 um of wire, since the slices stand within 2 um of the north edge. At the top the array ports have an output delay of 650 ps against ``array_vclk``, whose source latency is 450 ps. Counted from the top's ``clk`` pin, the data must reach the array port by
+
+1,000 + 450 - 650 - 30 = 770 ps
+
+after 5% derate, which is 733 ps before derate. That time holds the top's insertion to the slice's clock pin, the slice's own insertion to the mask registers, their clock-to-output, the path to the slice's pin and the top's port buffer. Because the slice's insertion is in it, this budget is referenced to the slice's ``clk`` pin and not to the mean arrival.
+
+Let ``Itop`` be the top's insertion to the slice's clock pin and ``Ptop`` the top's port buffer and wire, both at SS before derate. The slice's check is
+
+1.05 (Islice + Tcq + Twire) <= 1,000 - 30 - D
+
+and the top's is
+
+1.05 (Itop + Islice + Tcq + Twire + Ptop) <= 770
+
+so the two agree when D = 200 + 1.05 (Itop + Ptop). The top is allotted 185 ps of insertion to the partition clock pins and 50 ps for the port buffer, which gives D = 447 ps, rounded up to 450 ps. The slice then has (970 - 450) / 1.05 = 495 ps for its insertion to the mask registers, their clock-to-output and the path to the pin. With about 55 ps of clock-to-output and 40 ps to the pin, the slice's insertion at the mask registers must stay under about 400 ps, which also keeps the total within the 595 ps insertion limit (185 + 400 = 585 ps).
+
+The minimum delay follows from the array's hold check. At the top, with 650 ps as the minimum output delay and 10 ps of hold uncertainty, the data may change 450 + 10 - 650 = -190 ps after the ``clk`` pin edge. Any positive insertion at the top only adds to that, so a slice output that changes no earlier than -190 ps after its own pin edge is always safe. That is a minimum output delay of 200 ps.
+
+Shift mode
+----------
+
+In shift mode the clock runs at 10 ns, and every port has a delay of half the period against the mean clock arrival, as at the top. The maximum delays leave 4,970 ps on each side of a port, so the shift budgets need no division between the levels. The minimum delay of 0 ps leaves hold to each side as in the functional mode.

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The design was checked by working concrete cases through it, cycle by cycle or with numbers: area and pin counts against the floorplan, timing budgets across the partition boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault that such a case showed. The specification carries every fix, and every serious fault is covered by a testbench run, a ``signoff`` run or a script of the project. Testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The gearbox is stalled, the FIFO holds 31 words and the south-edge input register one more, and ``link_ready`` is still high. The next word is the 33rd, and the registered ready admits one more after it, so unread words are overwritten and row framing is lost.
+     - serious
+     - The full test counts the word in the input register and the word that the registered ``link_ready`` can still admit.
+     - ``test=workload`` (full link rate, which fills the FIFO)
+   * - R2
+     - One or two idle cycles between rows (a buffer credit decided after chunk 31, a registered FIFO read) bring the gearbox down to one row per 33 or 34 cycles. Of 300 steps (9,600 cycles), about 9 to 18 then find no complete row and write blank rows.
+     - serious
+     - Rows leave back to back, and the specification states the credit loop budget (D + L at most 32 cycles).
+     - ``test=workload`` with UNDERRUN required clear
+   * - R3
+     - The throughput figure was the mean step interval, which the testbench's own request period sets. It reads 32.0 however many rows are lost.
+     - serious
+     - ``cycles_per_row`` counts core cycles per image-row write, and the workload requires UNDERRUN and REQ_OVERRUN clear at full link rate and at 20 words in 24 ``link_clk`` cycles.
+     - ``test=workload``, goal ``bench_cycles_per_row``
+   * - R4
+     - Requests exactly 32 cycles apart. The capture of the new request (edge 33) against the start of the last step (edge 2) gives 31, so every second request is dropped.
+     - serious
+     - Spacing is measured between sampling edges. A spacing of 32 is accepted and 31 is dropped.
+     - ``test=spacing``
+   * - R5
+     - Stripe boundaries depended on when software wrote a run bit. Steps with the bit at 0 wrote blank rows, so a stripe's last two rows stayed buffered and were written into the next stripe. Ending a stripe needed an APB write inside a 32 ns window, and every stripe start set UNDERRUN.
+     - serious
+     - A stripe is one start command with a row count and a set. The gearbox takes exactly that many rows, the set travels with each row, every step writes any complete row, the fill count starts at the stripe's first row and UNDERRUN counts only between the first and last rows.
+     - ``test=stripes``
+   * - R6
+     - The run bit and the set crossed to ``clk`` through separate synchronizers, so a stripe could start with the old set and nothing would show it.
+     - serious
+     - The start command and its fields cross as one bridge transfer.
+     - ``test=stripes`` (a start that changes the set, checked by the model's masks)
+   * - R7
+     - A core reset alone emptied the FIFO in mid-row while the link was only held off. The link resumed in mid-row, and every later row was rotated by part of a row.
+     - serious
+     - The write side marks each row's first word in a spare FIFO bit, and after any read-side reset the gearbox discards words until a marked one.
+     - ``test=core_reset``
+   * - R8
+     - A link reset alone cut a row that the sequencer still counted. Either a stale buffer was sent with ``arr_valid`` high, or the buffer was never freed and the rate halved.
+     - serious
+     - A started row is finished with zero chunks and written blank, and LINK_RESET is set.
+     - ``test=link_reset``
+   * - R9
+     - A core reset alone cleared the disable map with the partitions while the stripe ran on, so known-bad columns were exposed and software could not reload the map.
+     - serious
+     - The disable map has no reset, a core reset ends the stripe, and CORE_RESET is set.
+     - ``test=core_reset``
+   * - R10
+     - In shift mode the 1,049 array ports had no delay, so the check for unconstrained paths fails in shift.
+     - serious
+     - Every port keeps a delay in shift, the array ports against ``clk``.
+     - ``signoff run`` timing of ``tdi_feeder``, shift mode
+   * - R11
+     - With a minimum output delay of 0 against a 450 ps virtual clock that does not scale with the corner, the mask launch path may be at most 1.51 times slower at SS than at FF, and the kit's LVT buffers and flops are about 1.7 to 1.9 times slower. The 350 ps quoted for the mask ports also left out derate and uncertainty.
+     - serious
+     - One delay per interface, applied as both maximum and minimum. The mask budget is 733 ps of launch path at SS.
+     - ``signoff run`` timing of ``tdi_feeder``, func mode at both corners, and the flat timing script
+   * - R12
+     - A slice has 1,320 macro inputs with a 50 ps hold time that does not shrink at FF. If each input needs five hold cells, the 6,600 cells take about 16% of the slice's estimated standard-cell area, over the limit of 10%.
+     - serious
+     - SRAM clock pins are on an early tap about 50 ps ahead of the flops that drive them, and hold cells are counted by level and by cause.
+     - the project's hold-buffer script, on every level after the clock tree and at sign-off
+   * - R13
+     - A coefficient read during a stripe has no free memory cycle.
+     - minor
+     - Such an access completes with ``pslverr``.
+     - ``test=access``
+   * - R14
+     - Only 192 and 256 columns per slice keep a row a whole number of link words.
+     - minor
+     - ``SLICE_COLUMNS`` is limited to those two values.
+     - none, the design is built at 256 only
+   * - R15
+     - The link pins lay under the corrector and crossed the gearbox's stream.
+     - minor
+     - The link pins are on the south edge under the FIFO, west of the corrector.
+     - floorplan check of pin edges
+   * - R16
+     - APB transfers could complete while the logic behind them was in reset, just after ``presetn`` and in the first cycles of a core reset.
+     - minor
+     - ``pready`` stays 0 until the synchronized release, and the bridge's core side is reset with the core.
+     - ``test=apb_reset``, ``test=core_reset``, ``test=resets``
+   * - R17
+     - The fill count was undefined at a stripe's first row and at wrap.
+     - minor
+     - It counts the current row, saturates at 63 and is cleared by a core reset.
+     - ``test=stripes`` (first rows, a stripe longer than 64 rows)
+   * - R18
+     - A disable-map write during a flush step had no stated outcome.
+     - minor
+     - It takes effect in the next cycle, and its order against a step in progress is free.
+     - ``test=access``
+   * - R19
+     - It was unclear which value of the head pointer the reads use.
+     - minor
+     - Reads use the address written in slot 0 of the same step.
+     - entry 0 checks in every run
+   * - R20
+     - The interleaved pixel order is a choice of this design, not of the link.
+     - minor
+     - It is stated as part of the link in the interface specification.
+     - every run, which sends rows in that order
+   * - C1
+     - A link reset loses whole rows. Take a stripe of 100 rows with the array paused, rows 1 and 2 in the row buffers and the FIFO holding row 3 and part of row 4. The reset empties the FIFO and the source resumes at row 4. The gearbox waits for ever for a 100th row, the stripe stays active, and every later stripe start and coefficient access fails.
+     - serious
+     - A link reset ends the stripe. Rows complete in the buffers are written, the cut row is written blank and the count of rows left is cleared.
+     - ``test=link_reset``
+   * - C2
+     - Resets assert asynchronously into flops that use them synchronously. ``rst_n`` falls shortly before a ``clk`` edge at which a coefficient write is presented. The address flops see the reset and the write flop does not, so the corrector writes word 0 with the data meant for word 5. Timing analysis starts at the asynchronous pin and RTL simulation resets every flop at one edge, so neither shows it.
+     - serious
+     - Every ``reset_sync`` output passes through two flops without asynchronous clear before it fans out, so assertion is synchronous too. The minimum reset length includes these flops.
+     - the structure of ``reset_sync`` and the sign-off crossings check of the reset scheme. No simulation can show the race.
+   * - C3
+     - A link reset makes an empty FIFO look non-empty. Both pointers are at 19, the write pointer cleared to 0 reaches the read side before the reset does, and a stale word completes the row.
+     - serious
+     - The write pointer is held until the read side acknowledges the reset, and then the FIFO is emptied, with ``link_ready`` low meanwhile.
+     - ``test=link_reset`` (link reset with an empty FIFO while the gearbox waits for a row's last word)
+   * - C4
+     - A slice cannot tell a blank write that frees a row buffer (a cut row) from one that does not (an underrun), so its buffers fall out of step with the sequencer.
+     - serious
+     - Slot 0 names the row buffer in ``op_entry[0]``. The slice alternates its fill buffer after every whole row, and the top always sends whole rows.
+     - ``test=link_reset`` (a cut row, then a good row) and ``test=underrun`` (an underrun, then rows)
