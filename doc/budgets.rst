@@ -64,7 +64,7 @@ With a 1,000 ps period and 30 ps of setup uncertainty, 970 ps are shared as foll
 
 The input delay is therefore 970 - 200 = 770 ps, and the output delay 970 - 250 = 720 ps.
 
-The top's share follows from the floorplan. The longest partition net runs from the register bridge at the west edge to the far slice, about 450 um. The corrector's streams fan out about 150 um each way from the corrector's north side and reach the outer slices' south edges within about 250 um, and the sequencer's operation bus is as long. A ``BUFx4_ASAP7_75t_L`` every 100 um on M4 (0.020 ohm and 0.19 fF per um in the platform's RC table) gives about 45 ps of cell delay at SS into 20 fF, plus 19 ps of wire delay, which is about 0.65 ps/um. The 450 um net then takes about 290 ps, or 305 ps derated by 5%. With 100 ps of skew between the two ends it needs 405 ps of the 520, which leaves 115 ps for detours around the partitions. These wire figures are hand estimates from the Liberty tables and the RC table, not measured on a layout.
+The top's share follows from the floorplan. The longest partition net can run from the register bridge at the west edge to the far slice, about 450 um on a core 486 um wide. The corrector's streams fan out about 150 um each way from the corrector's north side and reach the outer slices' south edges within about 250 um, and the sequencer's operation bus is as long. A ``BUFx4_ASAP7_75t_L`` every 100 um on M4 (about 20 ohm and 0.19 fF per um in the platform's RC table) gives about 45 ps of cell delay at SS into 20 fF, plus 19 ps of wire delay, which is about 0.65 ps/um. The 450 um net then takes about 290 ps, or 305 ps derated by 5%. With 100 ps of skew between the two ends it needs 405 ps of the 520, which leaves 115 ps for detours around the partitions. These wire figures are hand estimates from the Liberty tables and the RC table, not measured on a layout.
 
 Holding is the partition's task at its own ports. A minimum delay of 0 ps on inputs makes the partition hold every input path against its own port registers. A minimum of 0 ps on outputs requires the output to change no earlier than 10 ps (the hold uncertainty) after the mean arrival, which any register meets. What the top adds, the wire and any skew between the two ends, is repaired at the top.
 

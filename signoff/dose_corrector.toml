@@ -1,0 +1,51 @@
+include = "signoff/dose_corrector.limits.toml"
+design = "designs/dose_corrector.json"
+
+[vars]
+odb = "build/dose_corrector/6_final.odb"
+
+[files]
+synth = "build/dose_corrector/1_synth.v"
+odb = "$odb"
+gds = "build/dose_corrector/6_final.gds"
+
+# coefficient memories, and the FIFO macros that the rest of the top's RTL holds
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dose_corrector.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dose_corrector.shift.sdc"]
+
+# port budgets, derived in doc/budgets.rst
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.77]
+output_ns = [0.0, 0.72]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after synthesis, and scan_out is tied low in the RTL"
