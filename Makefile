@@ -1,0 +1,148 @@
+LEVELS := tdi_slice dose_corrector tdi_feeder
+PARTITIONS := tdi_slice dose_corrector
+THREADS ?= 8
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+OPENROAD := openroad -no_init -exit
+timed = /usr/bin/time -f "%e s" -o build/$(1)/logs/$(2).time
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command
+# line. DFFHQx4 has no scan twin, and without it flops map to DFFHQN.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+
+# Every stage depends on a stamp that holds the checksums of its inputs.
+# The stamp is rewritten only when a checksum changes, so dates of a fresh
+# checkout start nothing.
+define stamp
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan gpl place abstracts pictures ci ci-flow check-cases FORCE
+all: place abstracts
+
+# stage inputs
+SYNTH_INPUTS = flow/common/config.mk flow/$(1)/config.mk $(wildcard rtl/*.v rtl/*.vh)
+FLOORPLAN_INPUTS = build/$(1)/1_synth.v constraints/$(1).func.sdc \
+    flow/common/open.tcl flow/common/floorplan.tcl flow/common/pins.tcl \
+    flow/common/scan_swap.tcl flow/common/pdn_partition.tcl \
+    $(wildcard flow/$(1)/*.tcl)
+GPL_INPUTS = build/$(1)/2_floorplan.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl \
+    flow/common/open.tcl flow/common/global_place.tcl flow/common/scan_stitch.tcl
+PLACE_INPUTS = build/$(1)/3_gpl.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl \
+    flow/common/open.tcl flow/common/place.tcl flow/common/unbuffer_partition_ports.tcl \
+    flow/common/report.tcl
+ABSTRACT_INPUTS = build/$(1)/3_place.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl \
+    flow/common/open.tcl flow/common/abstract.tcl
+VIEWS = $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef \
+    build/$(level)/$(level)_slow.lib build/$(level)/$(level)_fast.lib)
+
+define level_rules
+build/$(1)/synth.sha: $(call SYNTH_INPUTS,$(1)) FORCE
+	$$(stamp)
+
+# ORFS synthesis; source paths are dropped from the copy so that its
+# content does not depend on where the checkout lies
+build/$(1)/1_synth.v: build/$(1)/synth.sha
+	@mkdir -p build/$(1)/logs
+	$$(call timed,$(1),synth) $$(ORFS) DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
+	    SDC_FILE=$$(CURDIR)/constraints/$(1).func.sdc DONT_USE_CELLS="$$(DONT_USE)" \
+	    clean_synth do-yosys-canonicalize do-yosys > build/$(1)/logs/synth.log 2>&1
+	sed '/(\* src = /d' build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v > $$@
+	cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
+
+build/$(1)/floorplan.sha: $(call FLOORPLAN_INPUTS,$(1)) $(if $(filter tdi_feeder,$(1)),$(VIEWS)) FORCE
+	$$(stamp)
+
+build/$(1)/2_floorplan.odb: build/$(1)/floorplan.sha
+	@mkdir -p build/$(1)/logs
+	LEVEL=$(1) SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	    $$(call timed,$(1),floorplan) $$(OPENROAD) flow/common/floorplan.tcl > build/$(1)/logs/floorplan.log 2>&1
+
+build/$(1)/gpl.sha: $(call GPL_INPUTS,$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/3_gpl.odb: build/$(1)/gpl.sha
+	LEVEL=$(1) SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	    $$(call timed,$(1),gpl) $$(OPENROAD) flow/common/global_place.tcl > build/$(1)/logs/gpl.log 2>&1
+
+build/$(1)/place.sha: $(call PLACE_INPUTS,$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/3_place.odb: build/$(1)/place.sha
+	LEVEL=$(1) SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	    $$(call timed,$(1),place) $$(OPENROAD) flow/common/place.tcl > build/$(1)/logs/place.log 2>&1
+	@grep '^figures:' build/$(1)/logs/place.log
+
+build/$(1)/abstract.sha: $(call ABSTRACT_INPUTS,$(1)) FORCE
+	$$(stamp)
+
+# one corner a session, or the fast view takes the slow clock-to-output
+build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib &: build/$(1)/abstract.sha
+	LEVEL=$(1) CORNER=slow SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	    $$(OPENROAD) flow/common/abstract.tcl > build/$(1)/logs/abstract_slow.log 2>&1
+	LEVEL=$(1) CORNER=fast SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	    $$(OPENROAD) flow/common/abstract.tcl > build/$(1)/logs/abstract_fast.log 2>&1
+
+build/$(1)/picture.txt: build/$(1)/3_place.odb flow/common/picture.tcl
+	LEVEL=$(1) SDC_FILE=constraints/$(1).func.sdc \
+	    $$(OPENROAD) flow/common/picture.tcl > build/$(1)/logs/picture.log 2>&1
+
+runs/$(1).png: build/$(1)/picture.txt flow/common/picture.py
+	klayout -zz -r flow/common/picture.py -rd boxes=$$< -rd image=$$@
+
+# trial global route of the placed level, for congestion; nothing is kept
+route-trial-$(1): build/$(1)/3_place.odb
+	LEVEL=$(1) SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	    $$(call timed,$(1),route_trial) $$(OPENROAD) flow/common/route_trial.tcl > build/$(1)/logs/route_trial.log 2>&1
+	@grep -E '^Total' build/$(1)/logs/route_trial.log | tail -1
+
+.PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) checks-$(1) route-trial-$(1)
+synth-$(1): build/$(1)/1_synth.v
+floorplan-$(1): build/$(1)/2_floorplan.odb
+gpl-$(1): build/$(1)/3_gpl.odb
+place-$(1): build/$(1)/3_place.odb
+
+# unconstrained endpoints, unmatched SDC names, macro legality, supplies
+checks-$(1): build/$(1)/3_gpl.odb
+	LEVEL=$(1) SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	    $$(OPENROAD) flow/common/checks.tcl 2>&1 | tee build/$(1)/logs/checks.log | grep -E '^(FAIL|checks:)'
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+.PHONY: $(foreach level,$(PARTITIONS),abstract-$(level))
+abstract-tdi_slice: build/tdi_slice/tdi_slice.lef
+abstract-dose_corrector: build/dose_corrector/dose_corrector.lef
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+gpl: $(foreach level,$(LEVELS),gpl-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+abstracts: $(foreach level,$(PARTITIONS),abstract-$(level))
+pictures: $(foreach level,$(LEVELS),runs/$(level).png)
+
+# CI: the slice through global placement, held to the flow's checks
+ci-flow: checks-tdi_slice
+
+ci:
+	scripts/ci.sh
+
+# Each bad input in tests/cases must make the checks fail.
+CHECK_CASES := unconstrained_endpoint unmatched_name overlapping_macro open_supply
+check-cases: build/tdi_slice/3_gpl.odb
+	@for name in $(CHECK_CASES); do \
+	    case_file=$$(ls tests/cases/$$name.*); \
+	    if [[ $$case_file == *.sdc ]]; then sdc=$$case_file; edit=; \
+	    else sdc=constraints/tdi_slice.func.sdc; edit=$$case_file; fi; \
+	    if LEVEL=tdi_slice SDC_FILE=$$sdc CHECK_CASE=$$edit THREADS=$(THREADS) \
+	        $(OPENROAD) flow/common/checks.tcl > build/tdi_slice/logs/case_$$name.log 2>&1; then \
+	        echo "$$name: the checks passed a bad input"; exit 1; \
+	    fi; \
+	    found=$$(grep -m1 '^FAIL' build/tdi_slice/logs/case_$$name.log) || { \
+	        echo "$$name: the checks stopped without naming a failure"; exit 1; }; \
+	    echo "$$name: failed as it must, $$found"; \
+	done

@@ -1,0 +1,59 @@
+# core outline in um, a whole number of sites (0.054) and rows (0.27)
+set core_width 486.00
+set core_height 254.88
+set core_margin 1.08
+
+# partitions: four slices flush with the north edge of the core, 10 um
+# apart, and the corrector 10 um under them, centred on the middle channel
+set partition_channel 10.0
+set corrector_gap 10.0
+
+# standard-cell keep-out around partitions and FIFO macros, in um
+set macro_halo 2.0
+
+# FIFO macros in a row west of the corrector, pins east, 16 um apart
+set fifo_x 40.0
+set fifo_y 30.0
+set fifo_pitch 16.0
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set supply_pin_layer M9
+
+# scan chains per clock, after the 18 chains of the partitions
+set scan_chains {clk 2 link_clk 1 pclk 1}
+set scan_port_offset 18
+set synchronizer_stages {first_stage second_stage}
+
+# pin edges
+set pin_edges {
+    arr_*      north
+    link_*     south
+    clk        south
+    rst_n      south
+    p*         west
+    scan_*     west
+}
+set clock_pin_edge south
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# placement
+set place_density 0.55
+set pin_timed_ports {}
+set expected_insertion 0
+
+# supply grid
+set pdn_script flow/tdi_feeder/pdn.tcl
+
+# macro views: FIFO macros and the partitions' abstracts
+set macro_lefs [list \
+    $platform/lef/fakeregfile_32x46.lef \
+    build/tdi_slice/tdi_slice.lef \
+    build/dose_corrector/dose_corrector.lef]
+set macro_libs [dict create \
+    slow [list $platform/lib/NLDM/fakeregfile_32x46.lib \
+        build/tdi_slice/tdi_slice_slow.lib build/dose_corrector/dose_corrector_slow.lib] \
+    fast [list $platform/lib/NLDM/fakeregfile_32x46.lib \
+        build/tdi_slice/tdi_slice_fast.lib build/dose_corrector/dose_corrector_fast.lib]]

@@ -1,0 +1,183 @@
+Runs
+====
+
+Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's functional SDC, its 5% derates and 30 ps of setup uncertainty, ideal clocks and placement parasitics. Hold before the tree is given for completeness only. Overflow is that of a trial global route of the placed database (``flow/common/route_trial.tcl``), which is not kept. No level has been routed, so there is no DRC count. Area is cells, taps and macros, and utilization is that area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+     - Record
+   * - 1
+     - ``tdi_slice``
+     - placed
+     - +40.6
+     - 0
+     - 8.9
+     - not run
+     - not routed
+     - 10,321
+     - 51.6%
+     - :doc:`slice_mask_registers`
+   * - 2
+     - ``tdi_slice``
+     - placed
+     - -65.9
+     - -65.9
+     - 9.0
+     - not run
+     - not routed
+     - 10,332
+     - 51.6%
+     - :doc:`slice_mask_registers`
+   * - 3
+     - ``tdi_slice``
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`checks_supply`
+   * - 4
+     - ``tdi_feeder``
+     - floorplan failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top_power_grid`
+   * - 5
+     - ``tdi_feeder``
+     - detailed placement failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top_north_buffers`
+   * - 6
+     - ``tdi_feeder``
+     - placed
+     - -267.6
+     - -267.6
+     - 29.7
+     - not run
+     - not routed
+     - 95,246
+     - 76.9%
+     - :doc:`test_controls`
+   * - 7
+     - ``tdi_slice``
+     - placed
+     - +2.8
+     - 0
+     - 8.9
+     - 0
+     - not routed
+     - 10,385
+     - 51.9%
+     - :doc:`top_corrector_pins`
+   * - 7
+     - ``dose_corrector``
+     - placed
+     - +15.6
+     - 0
+     - 8.9
+     - 0
+     - not routed
+     - 4,959
+     - 51.5%
+     - :doc:`top_corrector_pins`
+   * - 7
+     - ``tdi_feeder``
+     - placed
+     - -269.2
+     - -269.2
+     - 35.7
+     - 0
+     - not routed
+     - 95,286
+     - 76.9%
+     - :doc:`top_corrector_pins`
+   * - 8
+     - ``tdi_slice``
+     - placed
+     - +2.8
+     - 0
+     - 8.9
+     - 0
+     - not routed
+     - 10,385
+     - 51.9%
+     - :doc:`timing`
+   * - 8
+     - ``dose_corrector``
+     - placed
+     - +4.2
+     - 0
+     - 6.2
+     - 0
+     - not routed
+     - 4,993
+     - 51.7%
+     - :doc:`timing`
+   * - 8
+     - ``tdi_feeder``
+     - placed
+     - -175.8
+     - -175.8
+     - 35.6
+     - 0
+     - not routed
+     - 95,335
+     - 77.0%
+     - :doc:`timing`
+
+Run 8 is ``make place abstracts``, two levels side by side with four threads each. Synthesis was not repeated there, and its times are those of run 7. Stage run-times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis
+     - Floorplan
+     - Global placement
+     - Placement
+     - Trial route
+   * - ``tdi_slice``
+     - 20 s
+     - 6 s
+     - 51 s
+     - 14 s
+     - 15 s
+   * - ``dose_corrector``
+     - 30 s
+     - 5 s
+     - 30 s
+     - 11 s
+     - 11 s
+   * - ``tdi_feeder``
+     - 19 s
+     - 11 s
+     - 53 s
+     - 13 s
+     - 25 s
+
+Each partition's two timing views and its abstract take about 6 s a corner. SLVT cells number 7, 0 and 2 at the three levels. Pictures of the placed levels: ``tdi_slice.png``, ``dose_corrector.png`` and ``tdi_feeder.png`` (macros purple, registers orange, logic blue, buffers green).
