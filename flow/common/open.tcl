@@ -60,20 +60,29 @@ proc free_test_controls {} {
 }
 
 # Ports timed against the clock pin lose the tree's insertion, which an
-# ideal clock hides. While placing, their maximum output delays grow by
+# ideal clock hides: an output leaves that much later, and an input is
+# captured that much later. While placing, their maximum delays move by
 # the insertion expected there, so that the placer and repair pull their
 # registers to the pins. The SDC's own delays are put back for reports.
 rename set_output_delay sdc_set_output_delay
 proc set_output_delay {args} {
     if {"-max" in $args} {
-        lappend ::output_delays $args
+        lappend ::port_delays [list output $args]
     }
     sdc_set_output_delay {*}$args
 }
-set output_delays {}
+rename set_input_delay sdc_set_input_delay
+proc set_input_delay {args} {
+    if {"-max" in $args} {
+        lappend ::port_delays [list input $args]
+    }
+    sdc_set_input_delay {*}$args
+}
+set port_delays {}
 
 proc model_insertion {offset} {
-    foreach arguments $::output_delays {
+    foreach entry $::port_delays {
+        lassign $entry direction arguments
         set pin_timed {}
         foreach port [lindex $arguments end] {
             if {[catch {get_full_name $port} name]} {
@@ -88,9 +97,10 @@ proc model_insertion {offset} {
         }
         if {![llength $pin_timed]} continue
         set index [expr {[lsearch -exact $arguments -max] + 1}]
-        set delay [expr {[lindex $arguments $index] + $offset}]
+        set sign [expr {$direction eq "output" ? 1 : -1}]
+        set delay [expr {[lindex $arguments $index] + $sign * $offset}]
         set arguments [lrange [lreplace $arguments $index $index $delay] 0 end-1]
-        sdc_set_output_delay {*}$arguments [get_ports $pin_timed]
-        puts "placement: [llength $pin_timed] ports at $delay ps of output delay"
+        sdc_set_${direction}_delay {*}$arguments [get_ports $pin_timed]
+        puts "placement: [llength $pin_timed] ports at $delay ps of $direction delay"
     }
 }

@@ -34,8 +34,21 @@ puts [format "figures: setup %.1f ps, wns %.1f ps, tns %.1f ps, hold %.1f ps, ce
 # margin left for the tree in front of ports timed against the clock pin
 if {[llength $pin_timed_ports]} {
     set pin_timed_slack 1.0
-    foreach path [find_timing_paths -to [get_ports $pin_timed_ports] -path_delay max] {
-        set pin_timed_slack [expr {min($pin_timed_slack, [$path slack])}]
+    foreach port [get_ports $pin_timed_ports] {
+        set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        foreach path [find_timing_paths $direction $port -path_delay max] {
+            set pin_timed_slack [expr {min($pin_timed_slack, [$path slack])}]
+        }
     }
     puts [format "figures: pin-timed ports %.1f ps of slack before insertion" [expr {$pin_timed_slack * 1e12}]]
+}
+
+# the same with the insertion that the tree is expected to add at those ports
+if {[llength $pin_timed_ports] && $expected_insertion != 0} {
+    model_insertion $expected_insertion
+    set modelled_setup [sta::worst_slack_cmd max]
+    set modelled_total [sta::total_negative_slack_cmd max]
+    model_insertion 0
+    puts [format "figures: with %d ps of insertion at pin-timed ports: setup %.1f ps, tns %.1f ps" \
+        $expected_insertion [expr {$modelled_setup * 1e12}] [expr {$modelled_total * 1e12}]]
 }

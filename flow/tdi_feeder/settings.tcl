@@ -41,8 +41,10 @@ set pin_layer_horizontal M4
 
 # placement
 set place_density 0.55
-set pin_timed_ports {}
-set expected_insertion 0
+# ports timed against the clock pin, and the insertion that the tree is
+# expected to add in front of their registers, in ps
+set pin_timed_ports {arr_*}
+set expected_insertion 250
 
 # supply grid
 set pdn_script flow/tdi_feeder/pdn.tcl
