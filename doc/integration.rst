@@ -6,7 +6,7 @@ The feeder is delivered as a hardened block, ``tdi_feeder``, for one quarter of 
 Views
 -----
 
-``make handoff`` builds the views below from a clean checkout. The hardened partitions are delivered inside the top's GDS and netlist and also as views of their own, so that flat timing can be repeated.
+The views below are built from the routed levels. The flow ends at placement for now, so these files are not built yet, and their names are the ones the hand-off will use. The hardened partitions are delivered inside the top's GDS and netlist and also as views of their own, so that flat timing can be repeated.
 
 .. list-table::
    :header-rows: 1

@@ -149,6 +149,17 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's function
      - 95,335
      - 77.0%
      - :doc:`timing`
+   * - 9
+     - ``tdi_feeder``
+     - placed
+     - -180.1 (+69.9 with 250 ps at the array ports)
+     - -180.1 (0)
+     - 35.6
+     - not run
+     - not routed
+     - 95,335
+     - 77.0%
+     - :doc:`request_insertion`
 
 Run 8 is ``make place abstracts``, two levels side by side with four threads each. Synthesis was not repeated there, and its times are those of run 7. Stage run-times:
 

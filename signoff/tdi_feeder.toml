@@ -96,3 +96,8 @@ reason = "scan flops are swapped in and chained after synthesis, and scan_out is
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "APB addresses are word aligned, so the two lowest address bits are ignored"
+
+# The planned size is half of cells, and the bar is twice the plan, so
+# synthesis may hold cells itself and not the 1.5 times that size_ratio allows
+[limits]
+size_ratio = 1.0

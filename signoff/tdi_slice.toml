@@ -55,3 +55,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after synthesis, and scan_out is tied low in the RTL"
+
+# The planned size is half of cells, and the bar is twice the plan, so
+# synthesis may hold cells itself and not the 1.5 times that size_ratio allows
+[limits]
+size_ratio = 1.0
