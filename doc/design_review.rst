@@ -121,7 +121,7 @@ The design was checked by working concrete cases through it, cycle by cycle or w
      - Resets assert asynchronously into flops that use them synchronously. ``rst_n`` falls shortly before a ``clk`` edge at which a coefficient write is presented. The address flops see the reset and the write flop does not, so the corrector writes word 0 with the data meant for word 5. Timing analysis starts at the asynchronous pin and RTL simulation resets every flop at one edge, so neither shows it.
      - serious
      - Every ``reset_sync`` output passes through two flops without asynchronous clear before it fans out, so assertion is synchronous too. The minimum reset length includes these flops.
-     - the structure of ``reset_sync`` and the sign-off crossings check of the reset scheme. No simulation can show the race.
+     - ``scripts/reset_assertion.tcl`` in CI, which walks the fanout of every asynchronously cleared flop in the top's netlist and fails if it reaches a flop other than a ``reset_sync`` stage without a plain stage between. It fails on ``tests/cases/reset_assertion_direct.v``. No simulation can show the race.
    * - C3
      - A link reset makes an empty FIFO look non-empty. Both pointers are at 19, the write pointer cleared to 0 reaches the read side before the reset does, and a stale word completes the row.
      - serious

@@ -48,6 +48,14 @@ fails_on() {
     grep -q "^FAIL  $item " "$log"
 }
 
+# a check that must fail on its bad input
+must_fail() {
+    if "$@"; then
+        echo "the check passed a bad input"
+        return 1
+    fi
+}
+
 finished() {
     local status=0
     wait "$1" || status=$?
@@ -85,6 +93,11 @@ step early-dose_corrector signoff_step "$logs/early-dose_corrector.txt" \
 step early-tdi_feeder signoff_step "$logs/early-tdi_feeder.txt" \
     run signoff/tdi_feeder.toml --early build/tdi_feeder/1_synth.v -D slice=build/ci/no_views -D corrector=build/ci/no_views \
     -j 4 --out build/signoff_ci/tdi_feeder.early
+
+# reset assertion reaches functional flops only through plain stages
+step reset-assertion env NETLIST=build/tdi_feeder/1_synth.v sta -no_init -exit scripts/reset_assertion.tcl
+step reset-assertion-bad-case must_fail env NETLIST=tests/cases/reset_assertion_direct.v TOP=reset_assertion_direct \
+    sta -no_init -exit scripts/reset_assertion.tcl
 
 # floorplan and scan, and the check's own bad inputs
 step floorplan-tdi_slice env LEVEL=tdi_slice DB=build/tdi_slice/3_gpl.odb \
