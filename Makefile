@@ -146,3 +146,99 @@ check-cases: build/tdi_slice/3_gpl.odb
 	        echo "$$name: the checks stopped without naming a failure"; exit 1; }; \
 	    echo "$$name: failed as it must, $$found"; \
 	done
+
+# Clock tree, routing and the final layout of the partitions. Repair loads
+# the slow and fast corners together; reports and views take one a session.
+CTS_INPUTS = build/$(1)/3_place.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl \
+    flow/common/open.tcl flow/common/cts.tcl
+ROUTE_INPUTS = build/$(1)/4_cts.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl \
+    flow/common/open.tcl flow/common/route.tcl
+FINISH_INPUTS = build/$(1)/5_route.odb flow/$(1)/settings.tcl flow/common/open.tcl flow/common/finish.tcl
+GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+    $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+
+define route_rules
+build/$(1)/cts.sha: $(call CTS_INPUTS,$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/4_cts.odb: build/$(1)/cts.sha
+	LEVEL=$(1) CORNER=both SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	    $$(call timed,$(1),cts) $$(OPENROAD) flow/common/cts.tcl > build/$(1)/logs/cts.log 2>&1
+
+build/$(1)/route.sha: $(call ROUTE_INPUTS,$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/5_route.odb: build/$(1)/route.sha
+	LEVEL=$(1) CORNER=both SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	    $$(call timed,$(1),route) $$(OPENROAD) flow/common/route.tcl > build/$(1)/logs/route.log 2>&1
+
+build/$(1)/finish.sha: $(call FINISH_INPUTS,$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.spef &: build/$(1)/finish.sha
+	LEVEL=$(1) SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	    $$(call timed,$(1),finish) $$(OPENROAD) flow/common/finish.tcl > build/$(1)/logs/finish.log 2>&1
+
+# the LEF paths of the layer setup count from the DEF's folder
+build/$(1)/6_final.gds: build/$(1)/6_final.def
+	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output build/$(1)/klayout.lyt \
+	    --lef-files $$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	    $$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
+	    --reference-dir build/$(1)
+	GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name=$(1) \
+	    -rd in_def=build/$(1)/6_final.def -rd in_files="$$(GDS_FILES)" -rd seal_file= \
+	    -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+	    -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1
+
+# timing at each corner, read from the extracted parasitics where they exist
+report-$(1)-%: build/$(1)/%.odb
+	for corner in slow fast; do \
+	    LEVEL=$(1) CORNER=$$$$corner STAGE=$$* SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	        $$(OPENROAD) flow/common/stage_report.tcl > build/$(1)/logs/report_$$*_$$$$corner.log 2>&1; \
+	    grep '^figures:' build/$(1)/logs/report_$$*_$$$$corner.log; \
+	done
+
+# views of the routed partition, written over those of the placed one
+final-views-$(1): build/$(1)/6_final.odb build/$(1)/6_final.spef
+	for corner in slow fast typical; do \
+	    LEVEL=$(1) CORNER=$$$$corner SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	        $$(OPENROAD) flow/common/final_views.tcl > build/$(1)/logs/final_views_$$$$corner.log 2>&1; \
+	done
+
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) final-views-$(1)
+cts-$(1): build/$(1)/4_cts.odb
+route-$(1): build/$(1)/5_route.odb
+final-$(1): build/$(1)/6_final.odb
+gds-$(1): build/$(1)/6_final.gds
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call route_rules,$(level))))
+
+# The project's own checks, on the final databases by default. STAGE=3_place
+# runs them on the placed ones, where flat timing has no parasitics.
+STAGE ?= 6_final
+OWN_DATABASES = SLICE_DB=build/tdi_slice/$(STAGE).odb CORRECTOR_DB=build/dose_corrector/$(STAGE).odb \
+    TOP_DB=build/tdi_feeder/$(STAGE).odb
+OWN_NETLISTS = SLICE_NETLIST=build/tdi_slice/$(STAGE).v CORRECTOR_NETLIST=build/dose_corrector/$(STAGE).v \
+    TOP_NETLIST=build/tdi_feeder/$(STAGE).v $(if $(filter 3_place,$(STAGE)),PARASITICS=none)
+
+.PHONY: own-checks hold-buffers slvt-share partition-area flat-timing scan-shift reset-xstate
+own-checks: hold-buffers slvt-share partition-area flat-timing scan-shift reset-xstate
+
+hold-buffers slvt-share partition-area:
+	env $(OWN_DATABASES) openroad -exit -no_init -threads 4 scripts/$(subst -,_,$@).tcl
+
+flat-timing:
+	env $(OWN_NETLISTS) sta -no_init -exit scripts/flat_timing.tcl
+
+scan-shift:
+	for level in $(LEVELS); do \
+	    env LEVEL=$$level $(OWN_NETLISTS) openroad -exit -no_init -threads 4 scripts/scan_shift.tcl || exit 1; \
+	done
+
+reset-xstate:
+	tclsh scripts/reset_xstate.tcl

@@ -12,3 +12,4 @@ Goldeneye-TDI feeds exposure masks to one 1,024-column quarter of the pixel arra
    budgets
    design_review
    integration
+   checks

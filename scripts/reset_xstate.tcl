@@ -1,0 +1,139 @@
+# Usage: [VIEWS="rtl netlist"] [RTL_DIR=rtl] [SLICE_NETLIST=...] [CORRECTOR_NETLIST=...] [TOP_NETLIST=...]
+#        tclsh scripts/reset_xstate.tcl
+
+set out build/checks/reset_xstate
+file mkdir $out
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "rtl netlist"}]
+set rtl [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set netlists [list \
+    [expr {[info exists ::env(SLICE_NETLIST)] ? $::env(SLICE_NETLIST) : "build/tdi_slice/6_final.v"}] \
+    [expr {[info exists ::env(CORRECTOR_NETLIST)] ? $::env(CORRECTOR_NETLIST) : "build/dose_corrector/6_final.v"}] \
+    [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/tdi_feeder/6_final.v"}]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set controls {link_ready arr_valid pready pslverr}
+set failures 0
+set figures {}
+
+proc report_item {passed name detail} {
+    if {!$passed} {
+        incr ::failures
+    }
+    puts [format "%s  %-20s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+}
+
+proc read_text {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    return $text
+}
+
+proc write_text {path text} {
+    set file [open $path.[pid] w]
+    puts -nonewline $file $text
+    close $file
+    file rename -force $path.[pid] $path
+}
+
+# cell models
+# The kit's models carry the R suffix only. Icarus stops at some of their
+# specify blocks, which it would ignore anyway, so they are cut, and the
+# delayed copies of the inputs that $setuphold would drive become the
+# inputs themselves.
+set models $out/models
+file mkdir $models
+set model_files {}
+foreach source [glob $platform/verilog/stdcell/asap7sc7p5t_*.v] {
+    set text [read_text $source]
+    regsub -all {\mspecify\M.*?\mendspecify\M} $text {} text
+    set lines {}
+    set inputs {}
+    foreach line [split $text \n] {
+        lappend lines $line
+        if {[regexp {^\s*module\M} $line]} {
+            set inputs {}
+        } elseif {[regexp {^\s*input\s+([^;]+);} $line -> names]} {
+            lappend inputs {*}[split [string map {" " "" "\t" ""} $names] ,]
+        } elseif {[regexp {^\s*wire\s+([^;]+);} $line -> names]} {
+            foreach name [split [string map {" " "" "\t" ""} $names] ,] {
+                if {[regexp {^delayed_(\w+)$} $name -> input] && $input in $inputs} {
+                    lappend lines "\tassign $name = $input;"
+                }
+            }
+        }
+    }
+    set text [join $lines \n]
+    foreach vt {L SL} {
+        set target $models/[file rootname [file tail $source]]_$vt.v
+        write_text $target [regsub -all {_ASAP7_75t_R\M} $text _ASAP7_75t_$vt]
+        lappend model_files $target
+    }
+}
+
+foreach view $views {
+    switch -- $view {
+        rtl {
+            set sources [list -I $rtl -y $rtl -y sim -Y .v scripts/reset_xstate.v {*}$model_files]
+        }
+        netlist {
+            set missing {}
+            foreach netlist $netlists {
+                if {![file readable $netlist]} {
+                    lappend missing $netlist
+                }
+            }
+            if {[llength $missing]} {
+                report_item 0 "$view" "can't read [join $missing {, }]"
+                continue
+            }
+            # taps, fill and decaps have no model and no signal pin
+            set physical {}
+            foreach netlist $netlists {
+                foreach {- master} [regexp -all -inline -line {^\s*((?:TAPCELL|FILLER|DECAP)\w*)\s} [read_text $netlist]] {
+                    if {$master ni $physical} {
+                        lappend physical $master
+                    }
+                }
+            }
+            write_text $out/physical_cells.v [join [lmap master $physical {string cat "module $master;\nendmodule\n"}] ""]
+            set sources [list scripts/reset_xstate.v {*}$model_files $out/physical_cells.v \
+                sim/fakeram7_64x256.v sim/fakeregfile_32x46.v {*}$netlists]
+        }
+        default {
+            report_item 0 $view "no such view"
+            continue
+        }
+    }
+
+    if {[catch {exec iverilog -g2005 -o $out/$view.vvp -s reset_xstate_bench {*}$sources >& $out/$view.compile.log}]} {
+        report_item 0 $view "iverilog failed, see $out/$view.compile.log"
+        continue
+    }
+    set started [clock seconds]
+    if {[catch {exec timeout 900 vvp -n $out/$view.vvp >& $out/$view.log}]} {
+        report_item 0 $view "vvp failed or timed out, see $out/$view.log"
+        continue
+    }
+    puts "$view: simulated in [expr {[clock seconds] - $started}] s"
+
+    set found {}
+    foreach line [split [read_text $out/$view.log] \n] {
+        if {[regexp {^CONTROL (\w+) (\d+) samples (\d+) unknown$} $line -> name samples unknown]} {
+            lappend found $name
+            report_item [expr {$samples > 0 && $unknown == 0}] "$view $name" "$unknown of $samples samples unknown"
+        } elseif {[regexp {^OTHER (\w+) (\d+) of (\d+) bits unknown$} $line -> name unknown width]} {
+            puts "      [format %-20s "$view $name"] $unknown of $width bits unknown after reset"
+        }
+    }
+    foreach name $controls {
+        if {$name ni $found} {
+            report_item 0 "$view $name" "not reported in $out/$view.log"
+        }
+    }
+}
+
+set file [open build/checks/reset_xstate.txt w]
+puts $file "reset_xstate_failed_items  $failures"
+close $file
+puts "reset_xstate: [expr {$failures ? "FAIL, $failures item(s)" : "PASS"}]"
+exit [expr {$failures ? 1 : 0}]
