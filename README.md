@@ -14,15 +14,16 @@ Figures come from placed databases with ideal clocks unless a row says otherwise
 | --- | --- | --- | --- |
 | core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz (WNS >= 0) | slice +2.8 ps, corrector +4.2 ps, top +69.9 ps with 250 ps of assumed insertion at the array ports (-180.1 ps on `arr_shift_req` with ideal clocks) | runs 8 and 9, 50f16b9 and f1fb61c |
 | link clock, APB clock | 750 MHz, 100 MHz, asynchronous | constrained; met at the top's placement (inside the top figure above) | run 9, f1fb61c |
-| scan shift | 100 MHz | shift-mode SDC written; not timed yet | |
+| scan shift | 100 MHz, full scan | shift-mode SDC written, not timed yet; every chain shifts in simulation on the placed netlists (slice 4, corrector 2, top 22 chains) | `make scan-shift STAGE=3_place`, 95f3e00 |
+| reset | no control output unknown after reset | `link_ready`, `arr_valid`, `pready`, `pslverr` known in RTL and netlist four-state runs | `make reset-xstate`, 95f3e00 |
 | throughput | one row per 32 cycles | 32.000 cycles per row (`FIGURE cycles_per_row`) | bench `test=workload`, afd2001 |
 | first mask after a request | within 8 cycles | 7 cycles from the pin, 6 from the sampling edge | bench `test=workload`, afd2001 |
 | insertion from the top clock pin | at most 595 ps | not measured (no tree) | |
 | skew across the clk domain, both levels | at most 100 ps | not measured (no tree) | |
 | hold buffers | under 10% of standard-cell area | not measured (no hold repair) | |
-| SLVT cells | at most 25% | slice 7 of 14,134, corrector 0, top 0 | runs 8 and 9 |
-| utilization of the partitions | 54% | 51.9% (slice), 51.7% (corrector) at placement, before tree and repair | run 8, 50f16b9 |
-| channels between partitions | at most 12 um | 10 um by construction of the top floorplan | run 8, 50f16b9 |
+| SLVT cells | at most 25% | slice 0.05%, corrector 0%, top 0.01% of cells | `make slvt-share STAGE=3_place`, 95f3e00 |
+| utilization of the partitions | 54% | 51.88% (slice), 51.74% (corrector) at placement, before tree and repair | `make partition-area STAGE=3_place`, 95f3e00 |
+| channels between partitions | at most 12 um | 10.03 um at most | `make partition-area STAGE=3_place`, 95f3e00 |
 | routing layers | partitions M1 to M6, top to M7, power on M8 and M9 | signals as required; the top's grid has M9 straps but no M8 straps | run 8, `runs/top_power_grid.rst` |
 | static IR drop | 3% per rail (2% top, 1% partition) | not analysed | |
 | cells | about 109,000 | 84,609 at first synthesis (81,514 standard cells after placement) | `runs/synthesis.rst`, 50f16b9 |
