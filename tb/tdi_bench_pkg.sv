@@ -180,7 +180,8 @@ package tdi_bench_pkg;
     task core_reset_assert();
       if (model.verbose)
         $display("%0t core reset assert", $realtime);
-      pins.rst_n = 0;
+      pins.drive_rst_n = 0;
+      -> pins.drive;
       core_fall_cycle = core_cycle;
       core_fall_time = $realtime;
       core_falls.push_back($realtime);
@@ -200,7 +201,8 @@ package tdi_bench_pkg;
       if (model.verbose)
         $display("%0t core reset release", $realtime);
       link_settle();
-      pins.rst_n = 1;
+      pins.drive_rst_n = 1;
+      -> pins.drive;
       core_rise_cycle = core_cycle;
       core_rises[core_rises.size() - 1] = $realtime;
       core_released_once = 1;
@@ -216,10 +218,11 @@ package tdi_bench_pkg;
         $display("%0t link reset assert", $realtime);
       link_settle();
       link_take = 0;
-      pins.link_rst_n = 0;
+      pins.drive_link_rst_n = 0;
       link_fall_time = $realtime;
       link_offer = 0;
-      pins.link_valid = 0;
+      pins.drive_link_valid = 0;
+      -> pins.drive;
       if (link_row != null) begin
         if (link_index > 0)
           link_row.cut = 1;
@@ -232,7 +235,8 @@ package tdi_bench_pkg;
     task link_reset_release();
       if (model.verbose)
         $display("%0t link reset release", $realtime);
-      pins.link_rst_n = 1;
+      pins.drive_link_rst_n = 1;
+      -> pins.drive;
       model.link_reset_rise($realtime);
       note_release();
     endtask
@@ -240,7 +244,8 @@ package tdi_bench_pkg;
     task apb_reset_assert();
       if (model.verbose)
         $display("%0t apb reset assert", $realtime);
-      pins.presetn = 0;
+      pins.drive_presetn = 0;
+      -> pins.drive;
       apb_fall_apb = apb_cycle;
       model.apb_reset_fall($realtime);
     endtask
@@ -248,13 +253,14 @@ package tdi_bench_pkg;
     task apb_reset_release();
       if (model.verbose)
         $display("%0t apb reset release", $realtime);
-      pins.presetn = 1;
+      pins.drive_presetn = 1;
+      -> pins.drive;
       apb_rise_apb = apb_cycle;
       model.apb_reset_rise($realtime, APB_PERIOD);
     endtask
 
     function void note_release();
-      if (pins.rst_n && pins.link_rst_n) begin
+      if (pins.drive_rst_n && pins.drive_link_rst_n) begin
         ready_watch = 1;
         release_link = link_cycle;
       end
@@ -264,7 +270,7 @@ package tdi_bench_pkg;
     function int core_state(int edge_number);
       if (!core_released_once)
         return 1;
-      if (!pins.rst_n)
+      if (!pins.drive_rst_n)
         return (edge_number <= core_fall_cycle + SEEN_CYCLES) ? 2 : 1;
       if (edge_number <= core_rise_cycle + SEEN_CYCLES)
         return 2;
@@ -310,9 +316,10 @@ package tdi_bench_pkg;
         end
       while (request_plan.first(key) != 0 && key < next_edge)
         request_plan.delete(key);
-      if (request_plan.exists(next_edge) && !pins.arr_shift_req)
+      if (request_plan.exists(next_edge) && !pins.drive_arr_shift_req)
         request_rise_edge = next_edge;
-      pins.arr_shift_req = request_plan.exists(next_edge);
+      pins.drive_arr_shift_req = request_plan.exists(next_edge);
+      -> pins.drive;
       if (monitor_on && !finished)
         array_check();
       if (errors + model.errors >= 20)
@@ -338,7 +345,7 @@ package tdi_bench_pkg;
       tdi_step step;
       core_cycle++;
       core_edge_time[core_cycle % 64] = $realtime;
-      if (pins.arr_shift_req && !request_seen) begin
+      if (pins.drive_arr_shift_req && !request_seen) begin
         verdict = model.request(core_cycle, $realtime, core_state(core_cycle));
         case (verdict)
           REQ_ACCEPTED: begin
@@ -358,7 +365,7 @@ package tdi_bench_pkg;
           default: ;
         endcase
       end
-      request_seen = pins.arr_shift_req;
+      request_seen = pins.drive_arr_shift_req;
     endfunction
 
     function void report_mask(int entry, row_bits_t seen, row_bits_t want, row_bits_t want_alt);
@@ -390,7 +397,7 @@ package tdi_bench_pkg;
       now_edge = core_cycle;
 
       // core reset seen: nothing is presented
-      if (!pins.rst_n && now_edge > core_fall_cycle + SEEN_CYCLES) begin
+      if (!pins.drive_rst_n && now_edge > core_fall_cycle + SEEN_CYCLES) begin
         step_now = null;
         step_queue.delete();
         step_rise.delete();
@@ -400,7 +407,7 @@ package tdi_bench_pkg;
           error($sformatf("arr_valid %b during the core reset", pins.arr_valid));
         return;
       end
-      if (!pins.rst_n && step_cut) begin
+      if (!pins.drive_rst_n && step_cut) begin
         if (pins.arr_valid !== 4'b0)
           error($sformatf("arr_valid %b after the core reset stopped the step", pins.arr_valid));
         return;
@@ -414,7 +421,7 @@ package tdi_bench_pkg;
           step_first = step_now.sample_cycle + 6;
         end
       if (step_now == null && maybe_open) begin
-        if (now_edge > maybe_high || !pins.rst_n)
+        if (now_edge > maybe_high || !pins.drive_rst_n)
           maybe_open = 0;
         else if (now_edge >= maybe_low && pins.arr_valid !== 4'b0) begin
           step_now = model.new_step(now_edge - 6, core_edge_time[(now_edge - 6) % 64]);
@@ -427,7 +434,7 @@ package tdi_bench_pkg;
 
       if (step_now != null) begin
         entry = now_edge - step_first;
-        if (!pins.rst_n && pins.arr_valid === 4'b0) begin
+        if (!pins.drive_rst_n && pins.arr_valid === 4'b0) begin
           step_cut = 1;
           step_now = null;
           step_queue.delete();
@@ -461,7 +468,7 @@ package tdi_bench_pkg;
       end else begin
         if (pins.arr_valid !== 4'b0)
           error($sformatf("arr_valid %b at cycle %0d with no step", pins.arr_valid, now_edge));
-        if (pins.rst_n && now_edge > hold_from) begin
+        if (pins.drive_rst_n && now_edge > hold_from) begin
           if (!hold_set) begin
             hold_mask = pins.arr_mask;
             hold_entry = pins.arr_entry;
@@ -503,7 +510,7 @@ package tdi_bench_pkg;
 
     function void link_clk_fall();
       link_settle();
-      if (!pins.link_rst_n) begin
+      if (!pins.drive_link_rst_n) begin
         link_offer = 0;
         link_take = 0;
       end else if (!link_offer) begin
@@ -516,22 +523,23 @@ package tdi_bench_pkg;
         if (link_row != null)
           if (!(link_row.id == link_hold_row && link_index == link_hold_word) && link_may_send()) begin
             link_offer = 1;
-            pins.link_data = link_row.word(link_index);
+            pins.drive_link_data = link_row.word(link_index);
           end
       end
-      pins.link_valid = link_offer;
+      pins.drive_link_valid = link_offer;
+      -> pins.drive;
       if (link_offer && pins.link_ready !== 1'b1)
         link_stalls++;
       link_take = link_offer && (pins.link_ready === 1'b1);
       link_take_time = $realtime + LINK_LOW;
 
       // link_ready while a reset is low, and its return afterwards
-      if ((!pins.link_rst_n && link_edge_time >= link_fall_time + READY_FALL) ||
-          (!pins.rst_n && link_edge_time >= core_fall_time + READY_FALL))
+      if ((!pins.drive_link_rst_n && link_edge_time >= link_fall_time + READY_FALL) ||
+          (!pins.drive_rst_n && link_edge_time >= core_fall_time + READY_FALL))
         if (pins.link_ready !== 1'b0)
           error($sformatf("link_ready is high while a reset is low (%0.3f ns after the core reset fell, %0.3f ns after the link reset fell)",
                           link_edge_time - core_fall_time, link_edge_time - link_fall_time));
-      if (ready_watch && pins.rst_n && pins.link_rst_n) begin
+      if (ready_watch && pins.drive_rst_n && pins.drive_link_rst_n) begin
         if (pins.link_ready === 1'b1)
           ready_watch = 0;
         else if (link_cycle > release_link + 40) begin
@@ -545,14 +553,15 @@ package tdi_bench_pkg;
 
     function void pclk_fall();
       if (!apb_busy) begin
-        pins.paddr = 13'(bus_random.next());
-        pins.pwdata = bus_random.next();
-        pins.pwrite = bus_random.chance(50);
+        pins.drive_paddr = 13'(bus_random.next());
+        pins.drive_pwdata = bus_random.next();
+        pins.drive_pwrite = bus_random.chance(50);
+        -> pins.drive;
       end
-      if ((!pins.presetn && apb_cycle >= apb_fall_apb + 3) || (pins.presetn && apb_cycle <= apb_rise_apb + 1))
+      if ((!pins.drive_presetn && apb_cycle >= apb_fall_apb + 3) || (pins.drive_presetn && apb_cycle <= apb_rise_apb + 1))
         if (pins.pready !== 1'b0)
           error($sformatf("pready is high before the APB reset's synchronized release (presetn %b, %0d pclk edges after its fall, %0d after its rise)",
-                          pins.presetn, apb_cycle - apb_fall_apb, apb_cycle - apb_rise_apb));
+                          pins.drive_presetn, apb_cycle - apb_fall_apb, apb_cycle - apb_rise_apb));
     endfunction
 
     task apb_transfer(input bit write, input bit [12:0] address, input bit [31:0] data, output tdi_transfer x);
@@ -568,19 +577,21 @@ package tdi_bench_pkg;
       apb_busy = 1;
       if ($realtime != apb_idle_time)
         @(negedge pins.pclk);
-      if (pins.presetn) begin
-        pins.psel = 1;
-        pins.penable = 0;
-        pins.pwrite = write;
-        pins.paddr = address;
-        pins.pwdata = write ? data : bus_random.next();
+      if (pins.drive_presetn) begin
+        pins.drive_psel = 1;
+        pins.drive_penable = 0;
+        pins.drive_pwrite = write;
+        pins.drive_paddr = address;
+        pins.drive_pwdata = write ? data : bus_random.next();
+        -> pins.drive;
         @(posedge pins.pclk);
         x.start_time = $realtime;
         @(negedge pins.pclk);
-        pins.penable = 1;
+        pins.drive_penable = 1;
+        -> pins.drive;
         waits = apb_cycle - apb_cycle;
         forever begin
-          if (!pins.presetn)
+          if (!pins.drive_presetn)
             break;
           if (pins.pready === 1'b1) begin
             if (waits == 0)
@@ -590,7 +601,7 @@ package tdi_bench_pkg;
             if (pins.pslverr !== 1'b0 && pins.pslverr !== 1'b1)
               error("pslverr unknown at completion");
             @(posedge pins.pclk);
-            x.aborted = !pins.presetn;
+            x.aborted = !pins.drive_presetn;
             break;
           end
           waits++;
@@ -605,13 +616,15 @@ package tdi_bench_pkg;
         x.end_time = $realtime;
       end
       if (x.aborted) begin
-        pins.psel = 0;
-        pins.penable = 0;
+        pins.drive_psel = 0;
+        pins.drive_penable = 0;
+        -> pins.drive;
         apb_idle_time = -1.0;
       end else begin
         @(negedge pins.pclk);
-        pins.psel = 0;
-        pins.penable = 0;
+        pins.drive_psel = 0;
+        pins.drive_penable = 0;
+        -> pins.drive;
         apb_idle_time = $realtime;
       end
       apb_busy = 0;
@@ -797,9 +810,17 @@ package tdi_bench_pkg;
       end
     endtask
 
+    // ACTIVE can fall during a transfer once the stripe has taken its last row, and a write that
+    // reaches the core after the fall takes effect
+    function bit active_may_fall();
+      if (model.stripe == null || model.stripe.ended)
+        return 0;
+      return model.stripe.taken == model.stripe.rows && !model.stripe_done();
+    endfunction
+
     task disable_write(int word, bit [31:0] value);
       tdi_transfer x;
-      if ((model.active.possible_at($realtime) & 1) != 0)
+      if ((model.active.possible_at($realtime) & 1) != 0 || active_may_fall())
         model.propose_disable_word(word, value);
       apb_transfer(1, DISABLE_ADDR + 13'(4 * word), value, x);
       last_transfer = x;
@@ -1088,7 +1109,8 @@ package tdi_bench_pkg;
       request_plan[core_cycle + 1] = 1;
       if (!pins.clk) begin
         request_rise_edge = core_cycle + 1;
-        pins.arr_shift_req = 1;
+        pins.drive_arr_shift_req = 1;
+        -> pins.drive;
       end
     endtask
 
@@ -1397,6 +1419,22 @@ package tdi_bench_pkg;
       coef_check(n);
       disable_check(5);
       disable_check(9);
+
+      // across the end of a stripe, an access takes effect exactly when it completes without pslverr
+      for (int pass = 0; pass < 4; pass++) begin
+        stripe_write(2 + pass % 2, 0, EXPECT_OK);
+        wait_core(random.range(0, 40));
+        for (int i = 0; i < 8; i++)
+          if (i % 2 == 0)
+            disable_write(8 * pass + i, random_map(8 * pass + i));
+          else
+            coef_write(sparse_word(0, i % 4 / 2, 8 * pass + i), {coef_value(), coef_value()});
+        for (int i = 0; i < 8; i++)
+          if (i % 2 == 0)
+            disable_check(8 * pass + i);
+          else
+            coef_check(sparse_word(0, i % 4 / 2, 8 * pass + i));
+      end
 
       // disable-map writes during flush steps
       for (int i = 0; i < 6; i++) begin

@@ -95,6 +95,9 @@ module tdi_feeder_tb;
     if (bench != null)
       bench.pclk_fall();
 
+  // the resets start high and fall here at time zero. The flop models of a netlist apply an
+  // asynchronous reset on its falling edge, so a reset that is low from the start would act only
+  // at the first clock edge.
   initial begin
     pins.rst_n = 0;
     pins.link_rst_n = 0;
