@@ -74,10 +74,10 @@ flow_job=$!
 make build/dose_corrector/1_synth.v build/tdi_feeder/1_synth.v > "$logs/synth.out" 2>&1 &
 synth_job=$!
 
-# sources, bench and mutants
+# sources, bench, coverage and mutants
 for level in $levels; do
     step "signoff-$level" signoff_step "$logs/signoff-$level.txt" \
-        run "signoff/$level.toml" --only lock,design,bench,mutants -j 4 --out "build/signoff_ci/$level"
+        run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 4 --out "build/signoff_ci/$level"
 done
 
 # flow through global placement of the slice, synthesis of the others

@@ -54,6 +54,6 @@ The test command, which CI runs on every change, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on each level, `signoff run --early` on each level, the `tdi_slice` flow through global placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, and the floorplan and scan check, and closes with a line `N passed, N failed`.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on each level, `signoff run --early` on each level, the `tdi_slice` flow through global placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, and the floorplan and scan check, and closes with a line `N passed, N failed`.
 
 Other targets: `make synth`, `make floorplan`, `make place` and `make abstracts` build every level up to that stage (`make place-tdi_slice` and so on for one level), and `make pictures` draws the layout pictures. Every stage writes a database under `build/<level>/` and starts again only when the content of its inputs changes.
