@@ -147,10 +147,11 @@ check-cases: build/tdi_slice/3_gpl.odb
 	    echo "$$name: failed as it must, $$found"; \
 	done
 
-# Clock tree, routing and the final layout of the partitions. Repair loads
-# the slow and fast corners together; reports and views take one a session.
+# Clock tree, routing and the final layout of the partitions. The tree is
+# built at the slow corner, repair loads the slow and fast corners together,
+# and reports and views take one corner a session.
 CTS_INPUTS = build/$(1)/3_place.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl \
-    flow/common/open.tcl flow/common/cts.tcl
+    flow/common/open.tcl flow/common/cts.tcl flow/common/repair.tcl
 ROUTE_INPUTS = build/$(1)/4_cts.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl \
     flow/common/open.tcl flow/common/route.tcl
 FINISH_INPUTS = build/$(1)/5_route.odb flow/$(1)/settings.tcl flow/common/open.tcl flow/common/finish.tcl
@@ -162,8 +163,10 @@ build/$(1)/cts.sha: $(call CTS_INPUTS,$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/4_cts.odb: build/$(1)/cts.sha
-	LEVEL=$(1) CORNER=both SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	LEVEL=$(1) CORNER=slow SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
 	    $$(call timed,$(1),cts) $$(OPENROAD) flow/common/cts.tcl > build/$(1)/logs/cts.log 2>&1
+	LEVEL=$(1) CORNER=both STAGE_IN=4_1_cts STAGE_OUT=4_cts SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	    $$(OPENROAD) flow/common/repair.tcl > build/$(1)/logs/repair_cts.log 2>&1
 
 build/$(1)/route.sha: $(call ROUTE_INPUTS,$(1)) FORCE
 	$$(stamp)
@@ -194,6 +197,12 @@ build/$(1)/6_final.gds: build/$(1)/6_final.def
 	    -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
 	    -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1
 
+# hold repair on the routed level against its extracted parasitics; the
+# final database and its GDS must be written again after it
+eco-hold-$(1): build/$(1)/6_final.spef
+	LEVEL=$(1) CORNER=both SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	    $$(OPENROAD) flow/common/eco_hold.tcl > build/$(1)/logs/eco_hold.log 2>&1
+
 # timing at each corner, read from the extracted parasitics where they exist
 report-$(1)-%: build/$(1)/%.odb
 	for corner in slow fast; do \
@@ -209,7 +218,7 @@ final-views-$(1): build/$(1)/6_final.odb build/$(1)/6_final.spef
 	        $$(OPENROAD) flow/common/final_views.tcl > build/$(1)/logs/final_views_$$$$corner.log 2>&1; \
 	done
 
-.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) final-views-$(1)
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) final-views-$(1) eco-hold-$(1)
 cts-$(1): build/$(1)/4_cts.odb
 route-$(1): build/$(1)/5_route.odb
 final-$(1): build/$(1)/6_final.odb

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's functional SDC, its 5% derates and 30 ps of setup uncertainty, ideal clocks and placement parasitics. Hold before the tree is given for completeness only. Overflow is that of a trial global route of the placed database (``flow/common/route_trial.tcl``), which is not kept. No level has been routed, so there is no DRC count. Area is cells, taps and macros, and utilization is that area over the core.
+Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's functional SDC, its 5% derates and 30 ps of setup uncertainty. Up to run 9 the clocks are ideal and the parasitics are those of placement, hold before the tree is given for completeness only, and overflow is that of a trial global route of the placed database (``flow/common/route_trial.tcl``), which is not kept. Run 10 has the built tree. Its setup is at the slow corner and its hold at the fast corner, with extracted parasitics where the level was routed and global-route parasitics otherwise, and its DRC count is the detailed router's. Area is cells, taps and macros, and utilization is that area over the core.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +160,28 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's function
      - 95,335
      - 77.0%
      - :doc:`request_insertion`
+   * - 10
+     - ``tdi_slice``
+     - global route
+     - +3.0
+     - 0
+     - -8.6
+     - 0
+     - not finished
+     - 10,847 after the tree
+     - 54%
+     - :doc:`partition_clock_tree`, :doc:`partition_routing`
+   * - 10
+     - ``dose_corrector``
+     - routed, GDS
+     - +4.8 (+15.0 in sign-off)
+     - 0
+     - +6.4 (-2.2 in sign-off)
+     - 0
+     - 0
+     - 5,143
+     - 53%
+     - :doc:`partition_clock_tree`, :doc:`partition_routing`
 
 Run 8 is ``make place abstracts``, two levels side by side with four threads each. Synthesis was not repeated there, and its times are those of run 7. Stage run-times:
 

@@ -18,21 +18,46 @@ foreach lef $macro_lefs {
     read_lef $lef
 }
 
-# timing views, one corner a session
+# timing views, one corner a session; "both" loads slow and fast as two
+# corners for repair, while views and reports take one corner
 set corner_files {
     slow {SS 220123 220122 211120}
     fast {FF 220123 220122 211120}
+    typical {TT 220123 220122 211120}
 }
-lassign [dict get $corner_files $corner] process seq_date invbuf_date logic_date
-foreach vt {L SL} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_${seq_date}.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_${invbuf_date}.lib.gz
-    foreach group {AO OA SIMPLE} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${logic_date}.lib.gz
+proc read_corner {view {analysis_corner {}}} {
+    set corner_option [expr {$analysis_corner eq "" ? {} : [list -corner $analysis_corner]}]
+    lassign [dict get $::corner_files $view] process seq_date invbuf_date logic_date
+    set libs $::platform/lib/NLDM
+    foreach vt {L SL} {
+        read_liberty {*}$corner_option $libs/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_${seq_date}.lib
+        read_liberty {*}$corner_option $libs/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_${invbuf_date}.lib.gz
+        foreach group {AO OA SIMPLE} {
+            read_liberty {*}$corner_option $libs/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${logic_date}.lib.gz
+        }
+    }
+    foreach lib [dict get $::macro_libs $view] {
+        read_liberty {*}$corner_option $lib
     }
 }
-foreach lib [dict get $macro_libs $corner] {
-    read_liberty $lib
+if {$corner eq "both"} {
+    define_corners slow fast
+    read_corner slow slow
+    read_corner fast fast
+} else {
+    read_corner $corner
+}
+
+# With two corners loaded, set_wire_rc without -corner reaches the first
+# alone, and the fast corner would keep the platform's clock wire RC.
+proc set_clock_wire_rc {layer} {
+    if {$::corner eq "both"} {
+        foreach view {slow fast} {
+            set_wire_rc -clock -layer $layer -corner $view
+        }
+    } else {
+        set_wire_rc -clock -layer $layer
+    }
 }
 
 # cells kept out of repair: the platform's, and flops without a scan twin
