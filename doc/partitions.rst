@@ -1,7 +1,7 @@
 Partition interfaces
 ====================
 
-Both partitions are hardened once and placed by the top, ``tdi_slice`` four times and ``dose_corrector`` once. Every partition input is sampled by a register inside the partition at the next ``clk`` edge, and every partition output comes from a register, so a top-level wire between partitions has a full cycle. The partitions see only the synchronized core reset on ``rst_n``, which they use synchronously. Cycle numbers below count ``clk`` edges.
+Both partitions are hardened once and placed by the top, ``tdi_slice`` four times and ``dose_corrector`` once. Every partition input is sampled by a register inside the partition at the next ``clk`` edge, and every partition output comes from a register, so a top-level wire between partitions has a full cycle. The partitions see only the synchronized core reset on ``rst_n``. Like every other input it is registered at the port, and the registered copy is used synchronously, so a partition's state is reset from the second edge at which ``rst_n`` is low. Cycle numbers below count ``clk`` edges.
 
 tdi_slice
 ---------

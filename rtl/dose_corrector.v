@@ -50,9 +50,17 @@ module dose_corrector (
     reg  [4:0]   chunk_d2;
     reg  [4:0]   chunk_d3;
 
+    // reset register
+    // The reset is registered at the port like every other input, so that
+    // its wire across the top and its fanout inside get a cycle each.
+    reg reset_n;
+
+    always @(posedge clk)
+        reset_n <= rst_n;
+
     // pixel input registers
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
             pix_valid_q <= 1'b0;
         else
             pix_valid_q <= pix_valid;
@@ -66,7 +74,7 @@ module dose_corrector (
 
     // access input registers
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
             coef_req_q <= 1'b0;
         else
             coef_req_q <= coef_req;
@@ -89,7 +97,7 @@ module dose_corrector (
     assign write_back = word_ready && coef_write_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             read_pending <= 1'b0;
             word_ready <= 1'b0;
             busy <= 1'b0;
@@ -164,7 +172,7 @@ module dose_corrector (
 
     // valid and chunk alongside the lanes
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             valid_d1 <= 1'b0;
             valid_d2 <= 1'b0;
             valid_d3 <= 1'b0;
@@ -192,7 +200,7 @@ module dose_corrector (
 
             (* keep *)
             always @(posedge clk) begin
-                if (!rst_n)
+                if (!reset_n)
                     valid_copy <= 1'b0;
                 else
                     valid_copy <= valid_d3;

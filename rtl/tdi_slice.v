@@ -54,6 +54,14 @@ module tdi_slice (
     genvar column;
     genvar word;
 
+    // reset register
+    // The reset is registered at the port like every other input, so that
+    // its wire across the top and its fanout inside get a cycle each.
+    reg reset_n;
+
+    always @(posedge clk)
+        reset_n <= rst_n;
+
     // input registers
     reg                  in_valid_q;
     reg [4:0]            in_chunk_q;
@@ -68,7 +76,7 @@ module tdi_slice (
     reg [31:0]           cfg_wdata_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             in_valid_q <= 1'b0;
             op_valid_q <= 1'b0;
             cfg_write_q <= 1'b0;
@@ -94,7 +102,7 @@ module tdi_slice (
     reg fill_buffer;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
             fill_buffer <= 1'b0;
         else if (in_valid_q && in_chunk_q == 5'd31)
             fill_buffer <= ~fill_buffer;
@@ -215,7 +223,7 @@ module tdi_slice (
     reg [4:0] data_entry;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             access_read <= 1'b0;
             data_valid <= 1'b0;
         end else begin
@@ -287,7 +295,7 @@ module tdi_slice (
 
     // mask register
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
             mask_valid <= 1'b0;
         else
             mask_valid <= data_valid;
