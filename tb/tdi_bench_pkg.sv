@@ -1354,23 +1354,29 @@ package tdi_bench_pkg;
       for (int i = 0; i < COLUMNS / 32; i++)
         disable_check(i);
 
-      // one coefficient word written alone keeps its neighbours
+      // one coefficient word written alone keeps its neighbours and the
+      // words of the other memory at the same address; the first two picks
+      // write memory A and memory B
       for (int pick = 0; pick < 3; pick++) begin
         group = int'(data_random.next() % 1024) & ~32'h83;
+        if (pick < 2)
+          group = (group & ~32'h100) | (pick << 8);
         for (int i = 0; i < 8; i++)
           member[i] = group | ((i / 4) << 7) | (i % 4);
-        for (int i = 0; i < 8; i++)
+        for (int i = 0; i < 8; i++) begin
           if (!model.coef_word_known(member[i]))
             load_word(member[i]);
-        if (!model.coef_word_known(group ^ 32'h100))
-          load_word(group ^ 32'h100);
+          if (!model.coef_word_known(member[i] ^ 32'h100))
+            load_word(member[i] ^ 32'h100);
+        end
         for (int i = 0; i < 8; i++)
           coef_check(member[i]);
         n = member[random.range(0, 7)];
         coef_write(n, {coef_value(), coef_value()});
-        for (int i = 0; i < 8; i++)
+        for (int i = 0; i < 8; i++) begin
           coef_check(member[i]);
-        coef_check(group ^ 32'h100);
+          coef_check(member[i] ^ 32'h100);
+        end
       end
 
       // address bits 1:0 are ignored
