@@ -182,6 +182,41 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's function
      - 5,143
      - 53%
      - :doc:`partition_clock_tree`, :doc:`partition_routing`
+   * - 11
+     - ``tdi_slice``
+     - placed
+     - +63.1 (+1.4 with 250 ps at the mask ports)
+     - 0
+     - 8.9
+     - not run
+     - not routed
+     - 
+     - 
+     - :doc:`synthesis`
+   * - 11
+     - ``dose_corrector``
+     - placed
+     - +18.8
+     - 0
+     - 6.4
+     - not run
+     - not routed
+     - 
+     - 
+     - :doc:`synthesis`
+   * - 11
+     - ``tdi_feeder``
+     - placed
+     - -180.1 (+69.9 with 250 ps at the array ports)
+     - -180.1 (0)
+     - 36.0
+     - not run
+     - not routed
+     - 
+     - 
+     - :doc:`request_insertion`
+
+Run 11 is ``make place`` at commit a52d2c0, after ``rst_n`` was registered at the partition ports. The reset path that limited the slice in run 8 now has a whole cycle, and the slice's worst path with ideal clocks moved from +2.8 ps to +63.1 ps. With 250 ps assumed at the mask ports its worst path is a mask output at +1.4 ps. Area and utilization were not read for this run.
 
 Run 8 is ``make place abstracts``, two levels side by side with four threads each. Synthesis was not repeated there, and its times are those of run 7. Stage run-times:
 
