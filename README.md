@@ -12,7 +12,7 @@ Figures come from placed databases with ideal clocks unless a row says otherwise
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz (WNS >= 0) | slice +2.8 ps, corrector +4.2 ps, top +69.9 ps with 250 ps of assumed insertion at the array ports (-180.1 ps on `arr_shift_req` with ideal clocks) | runs 8 and 9, 50f16b9 and f1fb61c |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz (WNS >= 0) | placed: slice +63.1 ps (+1.4 ps with 250 ps of assumed insertion at the mask ports), corrector +18.8 ps, top +69.9 ps with 250 ps of assumed insertion at the array ports (-180.1 ps on `arr_shift_req` with ideal clocks) | run 11, a52d2c0 |
 | link clock, APB clock | 750 MHz, 100 MHz, asynchronous | constrained; met at the top's placement (inside the top figure above) | run 9, f1fb61c |
 | scan shift | 100 MHz, full scan | shift-mode SDC written, not timed yet; every chain shifts in simulation on the placed netlists (slice 4, corrector 2, top 22 chains) | `make scan-shift STAGE=3_place`, 95f3e00 |
 | reset | no control output unknown after reset | `link_ready`, `arr_valid`, `pready`, `pslverr` known in RTL and netlist four-state runs | `make reset-xstate`, 95f3e00 |
