@@ -30,12 +30,12 @@ FLOORPLAN_INPUTS = build/$(1)/1_synth.v constraints/$(1).func.sdc \
     flow/common/open.tcl flow/common/floorplan.tcl flow/common/pins.tcl \
     flow/common/scan_swap.tcl flow/common/pdn_partition.tcl \
     $(wildcard flow/$(1)/*.tcl)
-GPL_INPUTS = build/$(1)/2_floorplan.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl \
+GPL_INPUTS = build/$(1)/2_floorplan.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
     flow/common/open.tcl flow/common/global_place.tcl flow/common/scan_stitch.tcl
-PLACE_INPUTS = build/$(1)/3_gpl.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl \
+PLACE_INPUTS = build/$(1)/3_gpl.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
     flow/common/open.tcl flow/common/place.tcl flow/common/unbuffer_partition_ports.tcl \
     flow/common/report.tcl
-ABSTRACT_INPUTS = build/$(1)/3_place.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl \
+ABSTRACT_INPUTS = build/$(1)/3_place.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
     flow/common/open.tcl flow/common/abstract.tcl
 VIEWS = $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef \
     build/$(level)/$(level)_slow.lib build/$(level)/$(level)_fast.lib)
@@ -150,11 +150,11 @@ check-cases: build/tdi_slice/3_gpl.odb
 # Clock tree, routing and the final layout of the partitions. The tree is
 # built at the slow corner, repair loads the slow and fast corners together,
 # and reports and views take one corner a session.
-CTS_INPUTS = build/$(1)/3_place.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl \
+CTS_INPUTS = build/$(1)/3_place.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
     flow/common/open.tcl flow/common/cts.tcl flow/common/repair.tcl
-ROUTE_INPUTS = build/$(1)/4_cts.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl \
+ROUTE_INPUTS = build/$(1)/4_cts.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
     flow/common/open.tcl flow/common/route.tcl
-FINISH_INPUTS = build/$(1)/5_route.odb flow/$(1)/settings.tcl flow/common/open.tcl flow/common/finish.tcl
+FINISH_INPUTS = build/$(1)/5_route.odb flow/$(1)/settings.tcl flow/common/partition_settings.tcl flow/common/open.tcl flow/common/finish.tcl
 GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
     $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
