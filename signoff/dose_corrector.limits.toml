@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 19,000 cells; the bar is twice that
-cells = 38000
+# planned 13,430 cells, the first synthesis; the bar is twice that
+cells = 26900
 
 [limits]
 # 3% per rail in total, 1% of it inside the partition
@@ -31,3 +31,8 @@ uncertainty_ns = [0.01, 0.03]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.01, 0.03]
+
+# outline at 54% utilization of the final area at RTL freeze (197.64 x 50.76 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 10033

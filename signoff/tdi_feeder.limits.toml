@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 10,000 cells of its own; the bar is twice that
-cells = 20000
+# planned 10,900 cells of its own, the first synthesis; the bar is twice that
+cells = 21800
 
 [limits]
 # 3% per rail in total, 2% of it in the top's grid

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 20,000 cells; the bar is twice that
-cells = 40000
+# planned 15,130 cells, the first synthesis at 256 columns; the bar is twice that
+cells = 30300
 
 [limits]
 # 3% per rail in total, 1% of it inside the partition
@@ -31,3 +31,8 @@ uncertainty_ns = [0.01, 0.03]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.01, 0.03]
+
+# outline at 54% utilization of the final area at RTL freeze (111.51 x 185.22 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 20654
