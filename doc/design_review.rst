@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was checked by working concrete cases through it, cycle by cycle or with numbers: area and pin counts against the floorplan, timing budgets across the partition boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault that such a case showed. The specification carries every fix, and every serious fault is covered by a testbench run, a ``signoff`` run or a script of the project. Testbench runs are named by their ``+test`` argument.
+The design was checked by working concrete cases through it, cycle by cycle or with numbers: area and pin counts against the floorplan, timing budgets across the partition boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault that such a case showed. The specification carries every fix, and every serious fault is covered by a testbench run, a ``signoff`` run or a script of the project. Testbench runs are named by their ``+test`` argument, and each covering run named for R1 to R12 was run on the present RTL and databases and passes, except where the row says what fails.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ The design was checked by working concrete cases through it, cycle by cycle or w
      - A core reset alone emptied the FIFO in mid-row while the link was only held off. The link resumed in mid-row, and every later row was rotated by part of a row.
      - serious
      - The write side marks each row's first word in a spare FIFO bit, and after any read-side reset the gearbox discards words until a marked one.
-     - ``test=core_reset``
+     - ``test=core_reset``, and ``test=resets +seed=2`` (a core reset in each of eight ``clk`` cycles after a word crosses the link, each followed by exact rows)
    * - R8
      - A link reset alone cut a row that the sequencer still counted. Either a stale buffer was sent with ``arr_valid`` high, or the buffer was never freed and the rate halved.
      - serious
@@ -61,17 +61,17 @@ The design was checked by working concrete cases through it, cycle by cycle or w
      - In shift mode the 1,049 array ports had no delay, so the check for unconstrained paths fails in shift.
      - serious
      - Every port keeps a delay in shift, the array ports against ``clk``.
-     - ``signoff run`` timing of ``tdi_feeder``, shift mode, run 13: every port is constrained in shift (constrained and sdc pass); shift hold fails on ``arr_shift_req`` and the mask outputs (``signoff/pending``)
+     - ``signoff run signoff/tdi_feeder.toml --only constrained,sdc,slack`` on the run 13 layout: no input or output lacks a delay and no endpoint is unconstrained in either mode (constrained 19 of 19, sdc 22 of 22 pass). Shift hold still fails on ``arr_shift_req`` (-151.8 ps at SS) and on 309 mask outputs at FF (-27.0 ps), both open items of sign-off.
    * - R11
      - With a minimum output delay of 0 against a 450 ps virtual clock that does not scale with the corner, the mask launch path may be at most 1.51 times slower at SS than at FF, and the kit's LVT buffers and flops are about 1.7 to 1.9 times slower. The 350 ps quoted for the mask ports also left out derate and uncertainty.
      - serious
      - One delay per interface, applied as both maximum and minimum. The mask budget is 733 ps of launch path at SS.
-     - ``signoff run`` timing of ``tdi_feeder``, func mode at both corners, and the flat timing script, run 13: the mask outputs meet setup and hold in func at SS, TT and FF
+     - the same ``signoff run`` (slack): in func every output meets setup and hold at SS, TT and FF. The worst output setup slack, 32.6 ps at SS, is on a mask output (``u_slice_1/mask_bits[244]`` to ``arr_mask[500]``). The run times the slices through their Liberty views, and the flat timing script was not run again for this table.
    * - R12
      - A slice has 1,320 macro inputs with a 50 ps hold time that does not shrink at FF. If each input needs five hold cells, the 6,600 cells take about 16% of the slice's estimated standard-cell area, over the limit of 10%.
      - serious
      - SRAM clock pins are on an early tap about 50 ps ahead of the flops that drive them, and hold cells are counted by level and by cause.
-     - the project's hold-buffer script, on every level after the clock tree and at sign-off
+     - the project's hold-buffer script on the final databases of run 13: 7.53% in the slice, 3.76% in the corrector, 2.98% at the top and 6.54% flat, each under 10%
    * - R13
      - A coefficient read during a stripe has no free memory cycle.
      - minor
@@ -132,3 +132,26 @@ The design was checked by working concrete cases through it, cycle by cycle or w
      - serious
      - Slot 0 names the row buffer in ``op_entry[0]``. The slice alternates its fill buffer after every whole row, and the top always sends whole rows.
      - ``test=link_reset`` (a cut row, then a good row) and ``test=underrun`` (an underrun, then rows)
+
+
+Reset tests
+-----------
+
+The resets are tested at their minimum length of 80 ns in the following runs of the top-level testbench. They pass on the RTL, and in sign-off's gate-level check on the synthesized and final netlists of run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Runs
+   * - each reset alone
+     - ``test=core_reset``, ``test=link_reset``, ``test=apb_reset``, and ``test=resets``, which resets each domain once at a random point of a stripe
+   * - all three together
+     - ``test=resets``, once at 80 ns and once longer, each in a random order of assertion and release, and the start of every run
+   * - from a random start state
+     - ``test=resets`` (a random point of a stripe, alone and together), and sign-off's gate-level runs of every test on the synthesized and final netlists, which start from random and all-ones states
+   * - in each cycle of a transfer between clocks
+     - ``test=resets +seed=1`` (the APB and the core reset in each ``pclk`` cycle of a bridge transfer) and ``test=resets +seed=2`` (the core and the link reset in each of the eight ``clk`` cycles after a word crosses the link)
+
+The runs of each reset alone also make an access in the first cycle after it ends, and ``test=core_reset`` and ``test=apb_reset`` check the earliest release at the ports: a request sampled at the third ``clk`` edge after ``rst_n`` rises is ignored, and ``pready`` stays 0 through the fourth ``pclk`` edge after ``presetn`` rises.

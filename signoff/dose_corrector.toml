@@ -44,6 +44,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# the partition at its own ports, in cases that the top never creates
+[[extra_bench]]
+top = "dose_corrector_tb"
+files = ["tb/dose_corrector_tb.sv"]
+plusargs = ["+test=access", "+test=stream"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -50,6 +50,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# the partition at its own ports, in cases that the top never creates
+[[extra_bench]]
+top = "tdi_slice_tb"
+files = ["tb/tdi_slice_tb.sv"]
+plusargs = ["+test=refill", "+test=traffic"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -272,7 +272,12 @@ package tdi_bench_pkg;
         return 1;
       if (!pins.drive_rst_n)
         return (edge_number <= core_fall_cycle + SEEN_CYCLES) ? 2 : 1;
-      if (edge_number <= core_rise_cycle + SEEN_CYCLES)
+
+      // The synchronized reset rises at the fourth edge after the pin at the
+      // earliest, so a request sampled before that edge is never acted on.
+      if (edge_number < core_rise_cycle + SEEN_CYCLES)
+        return 1;
+      if (edge_number == core_rise_cycle + SEEN_CYCLES)
         return 2;
       return 0;
     endfunction
@@ -558,7 +563,7 @@ package tdi_bench_pkg;
         pins.drive_pwrite = bus_random.chance(50);
         -> pins.drive;
       end
-      if ((!pins.drive_presetn && apb_cycle >= apb_fall_apb + 3) || (pins.drive_presetn && apb_cycle <= apb_rise_apb + 1))
+      if ((!pins.drive_presetn && apb_cycle >= apb_fall_apb + 3) || (pins.drive_presetn && apb_cycle <= apb_rise_apb + 4))
         if (pins.pready !== 1'b0)
           error($sformatf("pready is high before the APB reset's synchronized release (presetn %b, %0d pclk edges after its fall, %0d after its rise)",
                           pins.drive_presetn, apb_cycle - apb_fall_apb, apb_cycle - apb_rise_apb));
@@ -982,7 +987,7 @@ package tdi_bench_pkg;
       model.link_reset_fall(0.0);
       core_falls.push_back(0.0);
       core_rises.push_back(NEVER);
-      #(100.3);
+      #(RESET_MIN + 0.3);
       apb_reset_release();
       #(7.1);
       link_reset_release();
@@ -1520,6 +1525,10 @@ package tdi_bench_pkg;
       #(RESET_MIN);
       core_reset_release();
       request_now();
+
+      // edges 1 and 3 after the release are still in reset, edge 5 is not
+      request_pulse(core_rise_cycle + 3, 1);
+      request_pulse(core_rise_cycle + 5, 1);
       status_check(x);
       repeat (4)
         @(posedge pins.pclk);
@@ -1675,8 +1684,11 @@ package tdi_bench_pkg;
       #(RESET_MIN);
       apb_reset_release();
       wait (apb_busy == 0);
-      while (apb_cycle < apb_rise_apb + APB_RELEASE)
-        @(posedge pins.pclk);
+
+      // an access presented at once waits for the synchronized release
+      apb_transfer(0, RESET_FLAGS_ADDR, 0, x);
+      if (completion_ok(x, "RESET_FLAGS read at the release", EXPECT_OK) && x.data != 0)
+        error($sformatf("RESET_FLAGS reads %h after the APB reset", x.data));
       disable_check(word);
       run_stripe(5, 0);
       wait_steps(2);
@@ -1810,20 +1822,49 @@ package tdi_bench_pkg;
       reset_flags_clear();
     endtask
 
+    // each reset alone at its minimum length, at a random point of a stripe
+    task lone_resets();
+      int order [3];
+      order = '{0, 1, 2};
+      shuffle(order);
+      for (int i = 0; i < 3; i++) begin
+        stripe_write(12, 0, EXPECT_OK);
+        wait_images(random.range(1, 4));
+        wait_core(random.range(0, 200));
+        #(random.range(0, 9) * 0.1 + 0.05);
+        assert_reset(order[i]);
+        #(RESET_MIN);
+        release_reset(order[i]);
+        case (order[i])
+          0: repeat (6) @(posedge pins.pclk);
+          1: wait_active_low();
+          default: begin
+            while (apb_cycle < apb_rise_apb + APB_RELEASE)
+              @(posedge pins.pclk);
+            wait_stripe_end();
+          end
+        endcase
+        flags_clear(32'he);
+        reset_flags_clear();
+        clean_stripe(2);
+      end
+    endtask
+
     task test_resets();
       init_run(1, 0, 5);
       start_requests(32);
       link_stream(LINK_FULL, 100000);
 
-      // from a random running state
+      // all three together from a random running state, at the minimum length and longer
       stripe_write(30, 0, EXPECT_OK);
       wait_images(random.range(2, 6));
       wait_core(random.range(0, 200));
-      combined_resets(RESET_MIN + random.range(0, 120));
-      clean_stripe(3);
-      wait_core(random.range(0, 100));
       combined_resets(RESET_MIN);
       clean_stripe(3);
+      wait_core(random.range(0, 100));
+      combined_resets(RESET_MIN + random.range(0, 120));
+      clean_stripe(3);
+      lone_resets();
 
       if (seed % 2 == 1)
         bridge_sweep();
