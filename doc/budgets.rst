@@ -73,7 +73,7 @@ The partition's reset input ``rst_n`` carries the synchronized core reset from t
 Mask outputs
 ------------
 
-``mask_bits``, ``mask_entry`` and ``mask_valid`` drive the top's ``arr_mask``, ``arr_entry`` and ``arr_valid`` through a port buffer and about 2 um of wire, since the slices stand within 2 um of the north edge. At the top the array ports have an output delay of 650 ps against ``array_vclk``, whose source latency is 450 ps. Counted from the top's ``clk`` pin, the data must reach the array port by
+``mask_bits``, ``mask_entry`` and ``mask_valid`` drive the top's ``arr_mask``, ``arr_entry`` and ``arr_valid`` through a port buffer (``BUFx2_ASAP7_75t_L``) and about 5 um of wire. The buffers stand in a band of rows between the slices and the north edge, 3.78 um high with the slices' 2 um halo, so the slices stand 4.86 um from the die's edge. At the top the array ports have an output delay of 650 ps against ``array_vclk``, whose source latency is 450 ps. Counted from the top's ``clk`` pin, the data must reach the array port by
 
 1,000 + 450 - 650 - 30 = 770 ps
 
@@ -90,6 +90,69 @@ and the top's is
 so the two agree when D = 200 + 1.05 (Itop + Ptop). The top is allotted 185 ps of insertion to the partition clock pins and 50 ps for the port buffer, which gives D = 447 ps, rounded up to 450 ps. The slice then has (970 - 450) / 1.05 = 495 ps for its insertion to the mask registers, their clock-to-output and the path to the pin. With about 55 ps of clock-to-output and 40 ps to the pin, the slice's insertion at the mask registers must stay under about 400 ps, which also keeps the total within the 595 ps insertion limit (185 + 400 = 585 ps).
 
 The minimum delay follows from the array's hold check. At the top, with 650 ps as the minimum output delay and 10 ps of hold uncertainty, the data may change 450 + 10 - 650 = -190 ps after the ``clk`` pin edge. Any positive insertion at the top only adds to that, so a slice output that changes no earlier than -190 ps after its own pin edge is always safe. That is a minimum output delay of 200 ps.
+
+Clock budget
+------------
+
+Every flop and SRAM clock pin of the ``clk`` domain, at both levels, is clocked around one common time ``T``, counted from the top's ``clk`` pin. ``T`` is set by the latest partition, whose pin arrival over its feed plus its own register mean cannot be made earlier, and every other group is delayed to meet it. The SRAM clock pins lead ``T`` so that the macros' 50 ps hold time is met mostly without hold cells. The limits are 595 ps of insertion to any sink and 100 ps between the earliest and the latest sink of the domain, both levels together, at SS and at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Target at SS
+     - Tolerance at SS
+     - Target at FF
+     - Tolerance at FF
+   * - common time ``T``
+     - at most 520 ps
+     -
+     - at most 330 ps
+     -
+   * - slice registers
+     - ``T``
+     - ±25 ps
+     - ``T``
+     - ±16 ps
+   * - slice SRAM clock pins
+     - ``T`` - 40 ps
+     - ±15 ps
+     - ``T`` - 24 ps
+     - ±10 ps
+   * - corrector registers
+     - ``T``
+     - ±25 ps
+     - ``T``
+     - ±16 ps
+   * - corrector SRAM clock pins
+     - ``T`` - 40 ps
+     - ±15 ps
+     - ``T`` - 24 ps
+     - ±10 ps
+   * - FIFO macros' read clocks (``rclk``)
+     - ``T`` - 40 ps
+     - ±15 ps
+     - ``T`` - 24 ps
+     - ±10 ps
+   * - top registers
+     - ``T``
+     - ±25 ps
+     - ``T``
+     - ±16 ps
+   * - array-port registers (mask registers, ``request_sample``)
+     - ``T``
+     - ±25 ps
+     - ``T``
+     - ±16 ps
+
+The domain then spans ``T`` - 55 ps to ``T`` + 25 ps, 80 ps at SS, which leaves 20 ps of the 100 ps skew limit for the difference between the tree's estimate and the routed layout. The latest sink stands at most at 545 ps, 50 ps under the insertion limit. At FF the tree's delays shrink to about 0.62 of their SS values, so every figure above shrinks with them and the window is about 50 ps.
+
+The SRAM lead is 40 ps at SS, which gives about 24 ps at FF, where the 50 ps hold time of the macro does not shrink. It was chosen from the routed slice of run 13, which had a 65 ps lead: the fast-corner hold slack of its 1,320 SRAM inputs was 13.2 ps at the least, 27.7 ps at the tenth percentile and 47.8 ps at the median. A lead smaller by 25 ps at SS (15 ps at FF) leaves 4 inputs short, by 6 ps in all, so the smaller lead costs almost no hold cells, while the 65 ps lead alone used most of the skew window.
+
+The partitions' shares
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition answers for its tree from its ``clk`` pin: the mean of its registers ``Ip``, their spread within ±25 ps of that mean, and its SRAM pins at ``Ip`` - 40 ps within ±15 ps. The partition's views stage measures these on the routed layout, at each corner, and writes them beside its timing views (``build/LEVEL/LEVEL_slow_clock.txt`` and ``_fast_clock.txt``). The top's feed delivers the clock to the partition's pin at ``T - Ip``. It is set by whole delay stages of about 25 ps at SS when the tree is built, on placement parasitics, and trimmed again by whole stages on the routed layout, on the parasitics extracted for the hold ECO (``flow/common/clock_trim.tcl``).
 
 Shift mode
 ----------

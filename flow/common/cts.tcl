@@ -70,10 +70,15 @@ proc mean {values} {
 # A buffer that must clock its sinks at a given time is fed from the
 # ungated tree net whose driver leads that time by the buffer's own delay,
 # found by measuring where it hangs now.
+# The clock port's own net is a tap too, so that a shallow tree can still
+# give its memories their lead.
 set tap_drivers [dict create]
 foreach clock_port [lsort -unique [lmap pin $memory_pins {lindex $pin 2}]] {
-    dict set tap_drivers $clock_port {}
-    set clock_nets [list [[[$block findBTerm $clock_port] getNet] getName]]
+    set port_term [$block findBTerm $clock_port]
+    set port_box [$port_term getBBox]
+    dict set tap_drivers $clock_port [list [list [[$port_term getNet] getName] port:$clock_port \
+        [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]]
+    set clock_nets [list [[$port_term getNet] getName]]
     while {[llength $clock_nets]} {
         set net [$block findNet [lindex $clock_nets 0]]
         set clock_nets [lrange $clock_nets 1 end]
@@ -88,7 +93,11 @@ foreach clock_port [lsort -unique [lmap pin $memory_pins {lindex $pin 2}]] {
     }
 }
 
-proc nearest_tap {clock_port target x y {excluded ""}} {
+# The tap whose buffer would clock a sink at (x, y) nearest a target time,
+# with the buffer next to the tap's driver. The buffer's delay is its own
+# delay with no wire plus a delay per um of wire to the sink, and a late
+# tap costs more than an early one, which delay stages can make up.
+proc nearest_tap {clock_port target x y own_delay {excluded ""}} {
     global tap_drivers dbu
     set best ""
     set best_cost 1e9
@@ -96,7 +105,9 @@ proc nearest_tap {clock_port target x y {excluded ""}} {
         lassign $driver net_name driver_pin driver_x driver_y
         if {$net_name eq $excluded} continue
         set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
-        set cost [expr {abs([arrival [get_pins $driver_pin]] - $target) + $::tap_distance_weight * $distance}]
+        set predicted [expr {[arrival [tap_pin $driver_pin]] + $own_delay + $::tap_wire_delay * $distance}]
+        set error [expr {$predicted - $target}]
+        set cost [expr {($error > 0 ? $::tap_late_weight : 1.0) * abs($error) + $::tap_distance_weight * $distance}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $net_name
@@ -105,17 +116,75 @@ proc nearest_tap {clock_port target x y {excluded ""}} {
     return [$::block findNet $best]
 }
 
-proc sink_arrival {buffer} {
-    set sinks [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
-    return [mean [lmap pin $sinks {arrival $pin}]]
+proc tap_pin {name} {
+    if {[string match port:* $name]} {
+        return [sta::get_port_pin [get_ports [string range $name 5 end]]]
+    }
+    return [get_pins $name]
 }
 
+# arrival at the driver of a net, a cell's output or a port
+proc driver_arrival {net_name} {
+    set drivers [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+    if {[llength $drivers]} {
+        return [arrival [lindex $drivers 0]]
+    }
+    return [arrival [sta::get_port_pin [lindex [get_ports -of_objects [get_nets $net_name]] 0]]]
+}
+
+proc sink_arrival {buffer} {
+    return [mean [lmap pin [tree_sinks [[$buffer findITerm Y] getNet]] {arrival $pin}]]
+}
+
+# the first sink below a buffer, through its repeaters
+proc sink_location {buffer} {
+    foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return [sink_location $inst]
+        }
+        set box [$term getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    error "[$buffer getName] drives no sink"
+}
+
+# A tap is a buffer next to the tap's driver and a repeater next to the
+# sink, so that the long wire between them neither loads the register tree
+# nor gives the sink a slow edge. Returns the first buffer.
+proc new_tap {name term tap_net} {
+    global block
+    set master [[ord::get_db] findMaster $::tap_buffer]
+    set head [odb::dbInst_create $block $master ${name}_tap]
+    set tail [odb::dbInst_create $block $master ${name}_tap_repeater]
+    set box [$term getBBox]
+    $tail setLocation [$box xMin] [$box yMin]
+    $tail setPlacementStatus PLACED
+    place_next_to_driver $head $tap_net
+    set middle [odb::dbNet_create $block ${name}_tap_wire]
+    $middle setSigType CLOCK
+    set sink_net [odb::dbNet_create $block ${name}_tap_net]
+    $sink_net setSigType CLOCK
+    $term disconnect
+    [$head findITerm A] connect $tap_net
+    [$head findITerm Y] connect $middle
+    [$tail findITerm A] connect $middle
+    [$tail findITerm Y] connect $sink_net
+    $term connect $sink_net
+    return $head
+}
+
+# The buffer's own delay is taken from its measured delay, less the wire
+# to its sink at the modelled delay per um.
 proc retap {buffer target clock_port} {
+    global dbu
     set input [$buffer findITerm A]
-    set driver [get_pins -of_objects [get_nets [[$input getNet] getName]] -filter "direction == output"]
-    set delay [expr {[sink_arrival $buffer] - [arrival $driver]}]
-    lassign [$buffer getLocation] x y
-    set tap_net [nearest_tap $clock_port [expr {$target - $delay}] $x $y [[[$buffer findITerm Y] getNet] getName]]
+    lassign [sink_location $buffer] x y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {double(abs($buffer_x - $x) + abs($buffer_y - $y)) / $dbu}]
+    set own_delay [expr {[sink_arrival $buffer] - [driver_arrival [[$input getNet] getName]] - $::tap_wire_delay * $distance}]
+    set tap_net [nearest_tap $clock_port $target $x $y $own_delay [[[$buffer findITerm Y] getNet] getName]]
     if {$tap_net ne [$input getNet]} {
         $input disconnect
         $input connect $tap_net
@@ -130,61 +199,164 @@ proc place_next_to_driver {buffer net} {
         if {[$term isOutputSignal]} {
             $buffer setLocation {*}[[$term getInst] getLocation]
             $buffer setPlacementStatus PLACED
+            return
         }
+    }
+    foreach port [$net getBTerms] {
+        set box [$port getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
     }
 }
 
-# gated branches
-# A clock gate whose registers lead the free ones by a step or more gets
-# one buffer in front of its clock pin for each step.
-set gate_outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "direction == output"]
+# clock sinks below a net, through buffers and inverters
+proc tree_sinks {net} {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend sinks {*}[tree_sinks $output]
+            }
+        } else {
+            lappend sinks [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        }
+    }
+    return $sinks
+}
+
+# Delay stages in front of clock drivers whose sinks are early, one stage
+# a round for every such driver, until each is within the tolerance. An
+# item is a driver, its clock input and output pins, and its target.
+proc pad_drivers {items} {
+    global block
+    set added 0
+    for {set round 0} {$round < $::tap_pad_limit} {incr round} {
+        set early {}
+        foreach item $items {
+            lassign $item inst input_name output_name target
+            set sinks [tree_sinks [[$inst findITerm $output_name] getNet]]
+            if {[mean [lmap pin $sinks {arrival $pin}]] < $target - $::tap_tolerance} {
+                lappend early $item
+            }
+        }
+        if {![llength $early]} break
+        foreach item $early {
+            lassign $item inst input_name
+            set input [$inst findITerm $input_name]
+            set name [$inst getName]_pad_$round
+            set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::gate_delay_buffer] $name]
+            $pad setLocation {*}[$inst getLocation]
+            $pad setPlacementStatus PLACED
+            set padded [odb::dbNet_create $block ${name}_net]
+            $padded setSigType CLOCK
+            [$pad findITerm A] connect [$input getNet]
+            $input disconnect
+            $input connect $padded
+            [$pad findITerm Y] connect $padded
+            incr added
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    return $added
+}
+
+proc pad_taps {taps} {
+    return [pad_drivers [lmap tap $taps {list [lindex $tap 0] A Y [lindex $tap 1]}]]
+}
+
+# register groups
+# The trees under the clock gates are deeper than the free tree, so their
+# registers come later, and no tap of the free tree is early enough to
+# make up a whole gated tree. The registers' target is therefore the mean
+# of the gated registers. Free leaves and gates whose registers lead it get
+# delay stages in front, and a gate whose registers lag it by more than
+# the tolerance is fed from an earlier tap of the free tree.
+proc clock_of {pin} {
+    return [get_property [lindex [get_property $pin clocks] 0] name]
+}
 set gated_pins {}
-if {[llength $gate_outputs]} {
-    foreach pin [get_fanout -from $gate_outputs -endpoints_only -flat] {
+set gated_arrivals {}
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    if {[clock_of [get_pins [get_full_name $gate]/CLK]] ne $balanced_clock} continue
+    foreach pin [tree_sinks [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]] {
         dict set gated_pins [get_full_name $pin] 1
+        lappend gated_arrivals [arrival $pin]
     }
 }
 set free_arrivals {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock_pins -clock $balanced_clock] {
     if {[dict exists $gated_pins [get_full_name $pin]]} continue
     if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     lappend free_arrivals [arrival $pin]
 }
-set free_mean [mean $free_arrivals]
-set delay_buffers 0
+set register_target [mean [expr {[llength $gated_arrivals] ? $gated_arrivals : $free_arrivals}]]
+puts [format "cts: free registers at %.1f ps, gated at %s, target %.1f ps" [mean $free_arrivals] \
+    [expr {[llength $gated_arrivals] ? [format "%.1f ps" [mean $gated_arrivals]] : "none"}] $register_target]
+
+# free leaves: buffers that drive registers outside the gated trees
+set padded_drivers {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set registers 0
+    foreach term [$output getITerms] {
+        if {![$term isInputSignal]} continue
+        set master [[$term getInst] getMaster]
+        if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} continue
+        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        if {[dict exists $gated_pins [get_full_name $pin]] || [clock_of $pin] ne $balanced_clock} continue
+        incr registers
+    }
+    if {$registers} {
+        lappend padded_drivers [list $inst A Y $register_target]
+    }
+}
+
+# gates
+set early_gates {}
 foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
     set gate_name [get_full_name $gate]
-    set sinks [get_fanout -from [get_pins $gate_name/GCLK] -endpoints_only -flat]
-    set lead [expr {$free_mean - [mean [lmap pin $sinks {arrival $pin}]]}]
-    set stages [expr {int(floor($lead / $gate_delay_step))}]
     set inst [sta::sta_to_db_inst $gate]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set clock_term [$inst findITerm CLK]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_delay_buffer] \
-            [$inst getName]_clock_delay_$stage]
-        $buffer setLocation {*}[$inst getLocation]
-        $buffer setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block [$inst getName]_clock_delay_${stage}_net]
-        $delayed setSigType CLOCK
-        [$buffer findITerm A] connect [$clock_term getNet]
-        $clock_term disconnect
-        $clock_term connect $delayed
-        [$buffer findITerm Y] connect $delayed
-        incr delay_buffers
+    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+    set clock_port [clock_of [get_pins $gate_name/CLK]]
+    if {$clock_port ne $balanced_clock} continue
+    set lag [expr {[mean [lmap pin $sinks {arrival $pin}]] - $register_target}]
+    if {$lag <= $tap_tolerance || ![dict exists $tap_drivers $clock_port]} {
+        lappend padded_drivers [list $inst CLK GCLK $register_target]
+        continue
     }
+    set clock_term [$inst findITerm CLK]
+    set gate_arrival [arrival [get_pins $gate_name/CLK]]
+    set buffer [new_tap [$inst getName]_clock $clock_term [$clock_term getNet]]
+    lappend early_gates [list $buffer [expr {$gate_arrival - $lag}] $clock_port]
 }
 detailed_placement
 estimate_parasitics -placement
-puts [format "cts: free registers at %.1f ps, %d delay buffers in front of the clock gates" $free_mean $delay_buffers]
+foreach pass {1 2} {
+    foreach tap $early_gates {
+        retap {*}$tap
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+set stages [pad_drivers $padded_drivers]
+incr stages [pad_taps $early_gates]
+puts [format "cts: %d leaves and gates padded toward the target, %d gates on earlier taps, %d delay stages" \
+    [llength $padded_drivers] [llength $early_gates] $stages]
 
 # memory clock pins
-# Each clock pin hangs on a buffer of its own, which leads the registers
-# that launch the inputs of that pin's port. A memory with two clocks has
-# its write inputs named w* and its read inputs r*.
-set taps {}
+# Each clock pin hangs on a buffer of its own. Every memory pin of one
+# clock port is clocked at one time, which leads the mean of the registers
+# that launch their inputs. A memory with two clocks has its write inputs
+# named w* and its read inputs r*.
+set launch_arrivals [dict create]
 foreach memory_pin $memory_pins {
     lassign $memory_pin name pin_name clock_port
-    set inst [$block findInst $name]
     set inputs {}
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
         set input_name [get_property $pin lib_pin_name]
@@ -201,19 +373,53 @@ foreach memory_pin $memory_pins {
     if {![llength $launch]} {
         error "no register launches the inputs of $name/$pin_name"
     }
-    set target [expr {[mean $launch] - $sram_tap_lead}]
+    dict lappend launch_arrivals $clock_port {*}$launch
+}
+set taps {}
+foreach memory_pin $memory_pins {
+    lassign $memory_pin name pin_name clock_port
+    set inst [$block findInst $name]
+    set target [expr {[mean [dict get $launch_arrivals $clock_port]] - $sram_tap_lead}]
 
     set box [[$inst findITerm $pin_name] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_${pin_name}_buffer]
-    set tap_net [nearest_tap $clock_port [expr {$target - $sram_buffer_delay}] $pin_x $pin_y]
-    place_next_to_driver $buffer $tap_net
-    set memory_net [odb::dbNet_create $block ${name}_${pin_name}]
-    $memory_net setSigType CLOCK
-    [$buffer findITerm A] connect $tap_net
-    [$buffer findITerm Y] connect $memory_net
-    [$inst findITerm $pin_name] connect $memory_net
+    set tap_net [nearest_tap $clock_port $target $pin_x $pin_y $tap_delay]
+    set buffer [new_tap ${name}_${pin_name} [$inst findITerm $pin_name] $tap_net]
+    lappend taps [list $buffer $target $clock_port]
+}
+
+# capture registers of ports timed against the clock pin
+# Such a register stands beside its pin, away from the tree, and sign-off
+# holds it to the mean arrival of the other port registers. It hangs on a
+# tap buffer of its own, aimed at the mean of the registers.
+set capture_cells {}
+foreach pattern $pin_timed_ports {
+    foreach port [get_ports -quiet $pattern] {
+        if {[get_property $port direction] ne "input"} continue
+        foreach cell [get_fanout -from $port -endpoints_only -flat -only_cells] {
+            dict set capture_cells [get_full_name $cell] 1
+        }
+    }
+}
+foreach name [dict keys $capture_cells] {
+    set clock_pin [lindex [get_pins -of_objects [get_cells $name] -filter "is_clock"] 0]
+    set clock_port [clock_of $clock_pin]
+    if {![dict exists $tap_drivers $clock_port]} {
+        error "no tap of $clock_port for $name"
+    }
+    set register_arrivals {}
+    foreach pin [all_registers -clock_pins -clock $clock_port] {
+        if {[dict exists $capture_cells [get_full_name [get_cells -of_objects $pin]]]} continue
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend register_arrivals [arrival $pin]
+    }
+    set target [mean $register_arrivals]
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set term [$inst findITerm [get_property $clock_pin lib_pin_name]]
+    lassign [$inst getLocation] x y
+    set tap_net [nearest_tap $clock_port $target $x $y $tap_delay]
+    set buffer [new_tap [$inst getName]_clock $term $tap_net]
     lappend taps [list $buffer $target $clock_port]
 }
 detailed_placement
@@ -227,9 +433,12 @@ foreach pass {1 2} {
     detailed_placement
     estimate_parasitics -placement
 }
+puts "cts: [pad_taps $taps] delay stages in front of the memory and capture taps"
 foreach tap $taps {
     lassign $tap buffer target clock_port
-    puts [format "cts: %s clocks its sinks at %.1f ps, target %.1f ps" [$buffer getName] [sink_arrival $buffer] $target]
+    set tap_net [[$buffer findITerm A] getNet]
+    puts [format "cts: %s clocks its sinks at %.1f ps, target %.1f ps, on %s at %.1f ps" [$buffer getName] \
+        [sink_arrival $buffer] $target [$tap_net getName] [driver_arrival [$tap_net getName]]]
 }
 
 # partition clock feeds

@@ -6,26 +6,42 @@ set clock_buffers {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
 set clock_cluster_diameter 30
 set clock_buffer_distance 40
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_buffer_delay 40
 
 # longest side of a leaf's registers, in um, and the buffer of a split leaf
 set clock_leaf_span 20
 set clock_leaf_buffer BUFx6f_ASAP7_75t_L
 
-# ps of tap arrival traded for one um of wire to the macro
-set tap_distance_weight 0.5
+# Taps: the delay of a tap buffer per um of wire to its sink, ps of error
+# traded for one um of wire, the weight of a late tap against an early
+# one, and the delay stages that then make up an early tap, up to a
+# tolerance in ps
+set tap_wire_delay 0.25
+set tap_distance_weight 0.05
+set tap_late_weight 3.0
+set tap_pad_limit 8
+set tap_tolerance 8
 
-# SRAM clock pins lead the registers that launch their inputs by this
-# much at the slow corner, in ps. The lead shrinks with the tree's delay
-# to about 35 ps at the fast corner, where the macro's 50 ps hold time
-# does not shrink.
-set sram_tap_lead 65
+# SRAM clock pins lead the mean of the registers that launch their inputs
+# by this much at the slow corner, in ps, about 24 ps at the fast corner.
+# The macro's 50 ps hold time does not shrink there, but on the routed
+# slice with a 65 ps lead the SRAM inputs kept a fast-corner hold slack of
+# 13 ps at the least and 28 ps at the tenth percentile, so a 25 ps smaller
+# lead leaves few of them short.
+set sram_tap_lead 40
 
-# buffer put in front of a clock gate for each step of this many ps by
-# which the gate's registers lead the free ones at the slow corner
+# The registers of this clock are balanced after the tree is built, with
+# delay stages of this buffer in front of early leaves, gates and taps,
+# and lagging gates fed from earlier taps.
+set balanced_clock clk
 set gate_delay_buffer BUFx4_ASAP7_75t_L
-set gate_delay_step 8
+
+# delay of one such stage at the slow corner, by which the routed layout's
+# taps and, at the top, its feeds are trimmed
+set clock_stage_delay 22
+
+# buffer of a tap, used twice, and the delay of the pair with no wire
+set tap_buffer BUFx12f_ASAP7_75t_L
+set tap_delay 45
 
 # timing repair margins, in ps
 set setup_margin 5
@@ -35,10 +51,10 @@ set hold_margin 8
 # flow's extraction, so the routed database is repaired to a wider margin.
 set eco_hold_margin 12
 
-# delay cell for the endpoints that repair leaves, and the setup slack in
-# ps that an endpoint must keep at the slow corner to take one
-set eco_delay_cell HB2xp67_ASAP7_75t_L
-set eco_setup_floor 40
+# delay cells for the endpoints that repair leaves, largest first, and
+# the setup slack in ps that such an endpoint keeps with its cell
+set eco_delay_cells {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+set eco_setup_margin 15
 
 # routing and fill
 # Capacity held back from the global router on each layer. The slice's
