@@ -1,5 +1,5 @@
 # core outline in um, a whole number of sites (0.054) and rows (0.27)
-set core_width 198.558
+set core_width 195.48
 set core_height 48.60
 set core_margin 1.08
 set utilization_target 54
