@@ -33,12 +33,13 @@ FLOORPLAN_INPUTS = build/$(1)/1_synth.v constraints/$(1).func.sdc \
 GPL_INPUTS = build/$(1)/2_floorplan.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
     flow/common/open.tcl flow/common/global_place.tcl flow/common/scan_stitch.tcl
 PLACE_INPUTS = build/$(1)/3_gpl.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
-    flow/common/open.tcl flow/common/place.tcl flow/common/unbuffer_partition_ports.tcl \
+    flow/common/open.tcl flow/common/place.tcl \
     flow/common/report.tcl
 VIEW_INPUTS = build/$(1)/6_final.odb build/$(1)/6_final.spef constraints/$(1).func.sdc flow/$(1)/settings.tcl \
     flow/common/partition_settings.tcl flow/common/open.tcl flow/common/final_views.tcl
 VIEWS = $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef \
-    build/$(level)/$(level)_slow.lib build/$(level)/$(level)_fast.lib build/$(level)/$(level)_typical.lib)
+    build/$(level)/$(level)_slow.lib build/$(level)/$(level)_fast.lib build/$(level)/$(level)_typical.lib \
+    build/$(level)/$(level)_slow_clock.txt build/$(level)/$(level)_fast_clock.txt)
 
 define level_rules
 build/$(1)/synth.sha: $(call SYNTH_INPUTS,$(1)) FORCE
@@ -141,8 +142,9 @@ CTS_INPUTS = build/$(1)/3_place.odb constraints/$(1).func.sdc flow/$(1)/settings
     flow/common/open.tcl flow/common/cts.tcl flow/common/scan_restitch.tcl flow/common/clock_leaves.tcl flow/common/partition_feeds.tcl flow/common/repair.tcl
 ROUTE_INPUTS = build/$(1)/4_cts.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
     flow/common/open.tcl flow/common/route.tcl
-ECO_INPUTS = build/$(1)/5_route.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
-    flow/common/open.tcl flow/common/extract.tcl flow/common/eco_hold.tcl flow/common/eco.sh
+ECO_INPUTS = build/$(1)/5_route.odb constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
+    flow/common/open.tcl flow/common/extract.tcl flow/common/eco_hold.tcl flow/common/eco.sh \
+    flow/common/clock_trim.tcl flow/common/partition_feeds.tcl
 FINISH_INPUTS = build/$(1)/5_eco.odb flow/$(1)/settings.tcl flow/common/partition_settings.tcl flow/common/open.tcl flow/common/finish.tcl
 GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
     $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -170,10 +172,18 @@ build/$(1)/eco.sha: $(call ECO_INPUTS,$(1)) FORCE
 	$$(stamp)
 
 # hold repair on the routed level against its extracted parasitics, which
-# reads hold some picoseconds off the global route's estimate
+# reads hold some picoseconds off the global route's estimate. The shift
+# mode is repaired at the top only: its array ports have no minimum delay
+# there, and a partition's scan_in paths would lose the setup that the
+# func mode needs. A last func pass at the top repairs the slew of the
+# nets that the shift pass's hold cells load.
+ECO_MODES_tdi_slice := func
+ECO_MODES_dose_corrector := func
+ECO_MODES_tdi_feeder := func shift func
 build/$(1)/5_eco.odb: build/$(1)/eco.sha
 	rm -f build/$(1)/logs/eco_attempts.log
-	LEVEL=$(1) SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) $$(call timed,$(1),eco) flow/common/eco.sh
+	LEVEL=$(1) SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) ECO_MODES="$$(ECO_MODES_$(1))" \
+	    $$(call timed,$(1),eco) flow/common/eco.sh
 
 build/$(1)/finish.sha: $(call FINISH_INPUTS,$(1)) FORCE
 	$$(stamp)
@@ -219,7 +229,8 @@ build/$(1)/views.sha: $(call VIEW_INPUTS,$(1)) FORCE
 
 # Views of the routed partition for the top, one corner a session, or the
 # fast view takes the slow clock-to-output.
-build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)/$(1)_typical.lib &: build/$(1)/views.sha
+build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)/$(1)_typical.lib \
+    build/$(1)/$(1)_slow_clock.txt build/$(1)/$(1)_fast_clock.txt &: build/$(1)/views.sha
 	for corner in slow fast typical; do \
 	    LEVEL=$(1) CORNER=$$$$corner SDC_FILE=constraints/$(1).func.sdc THREADS=$$(THREADS) \
 	        $$(OPENROAD) flow/common/final_views.tcl > build/$(1)/logs/views_$$$$corner.log 2>&1 || exit 1; \
@@ -264,16 +275,32 @@ signoff/tdi_feeder.bumps.toml: build/tdi_feeder/2_floorplan.odb scripts/bump_sou
 
 # Every level from its sources to GDS, sign-off on each level, partitions
 # first, and the project's own checks. It takes hours and runs outside CI;
-# every level is judged even when an earlier one fails.
-.PHONY: signoff
+# every level is judged even when an earlier one fails. The partitions are
+# built and judged side by side with make -j2, and the top is judged after
+# both, so that its levels check finds their runs on the GDS it reads.
+.PHONY: signoff signoff-levels
 signoff:
 	$(MAKE) gds-tdi_slice views-tdi_slice gds-dose_corrector views-dose_corrector
 	$(MAKE) gds-tdi_feeder signoff/tdi_feeder.bumps.toml
 	status=0; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level \
-	        > build/signoff_$$level.txt 2>&1 || status=1; \
-	    echo "$$level: $$(tail -1 build/signoff_$$level.txt)"; \
-	done; \
+	$(MAKE) signoff-levels || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+signoff-levels:
+	status=0; \
+	for level in $(PARTITIONS); do \
+	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level \
+	        > build/signoff_$$level.txt 2>&1 & \
+	done; \
+	wait; \
+	signoff run signoff/tdi_feeder.toml -j $(THREADS) --out build/signoff/tdi_feeder \
+	    > build/signoff_tdi_feeder.txt 2>&1; \
+	for level in $(LEVELS); do \
+	    echo "$$level: $$(tail -1 build/signoff_$$level.txt)"; \
+	    tail -1 build/signoff_$$level.txt | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	exit $$status
+
+# hand-off views from the final databases
+include flow/handoff.mk

@@ -19,7 +19,8 @@ proc item {name body} {
     }
 }
 
-# targets of the specification
+# targets of the specification; the slices stand below the band of port
+# buffer rows, 4.86 um from the north edge
 set targets [dict create \
     tdi_slice [dict create utilization 54 signal_layer M6 supply_layer M6 chains {clk 4} \
         pins {mask_bits north mask_entry north mask_valid north * south} bit_order mask_bits] \
@@ -29,7 +30,7 @@ set targets [dict create \
         pins {arr_* north link_* south clk south rst_n south pclk west presetn west \
               paddr west psel west penable west pwrite west pwdata west prdata west pready west pslverr west \
               scan_* west} \
-        channel 12 north_gap 2]]
+        channel 12 north_gap 4.9]]
 if {![dict exists $targets $level]} {
     error "no targets for level $level"
 }

@@ -1,26 +1,40 @@
 #!/bin/bash
-# Usage: LEVEL=... SDC_FILE=... THREADS=... flow/common/eco.sh
+# Usage: LEVEL=... SDC_FILE=... THREADS=... [ECO_MODES="func shift"] flow/common/eco.sh
+# Hold repair on the routed level in each mode in turn, each on the
+# parasitics extracted from the layout before it.
 # The ECO's detailed route can stop with DRT-1231 on a pin whose net was
 # not touched, once a hold cell stands next to it. The net named in the
-# error loses its wires as well, and the ECO starts again.
+# error loses its wires as well, and the pass starts again.
 set -o pipefail
 logs=build/$LEVEL/logs
 
-openroad -no_init -exit flow/common/extract.tcl > $logs/extract.log 2>&1 || exit 1
+eco_pass() {
+    local mode=$1 stage_in=$2 stage_out=$3 sdc=$4
+    STAGE=$stage_in openroad -no_init -exit flow/common/extract.tcl > $logs/extract_$stage_in.log 2>&1 || return 1
+    local extra_pins="" attempt
+    for attempt in 1 2 3 4 5 6; do
+        if CORNER=both MODE=$mode STAGE_IN=$stage_in STAGE_OUT=$stage_out SDC_FILE=$sdc \
+            ECO_EXTRA_PINS="$extra_pins" openroad -no_init -exit flow/common/eco_hold.tcl \
+            > $logs/eco_$mode.log 2>&1; then
+            return 0
+        fi
+        local pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $logs/eco_$mode.log | head -1)
+        if [ -z "$pin" ]; then
+            echo "eco: the $mode pass stopped without DRT-1231, see $logs/eco_$mode.log" >&2
+            return 1
+        fi
+        echo "eco: $mode attempt $attempt stopped on $pin" >> $logs/eco_attempts.log
+        extra_pins="$extra_pins $pin"
+    done
+    echo "eco: no clean route of the $mode pass after $attempt attempts" >&2
+    return 1
+}
 
-extra_pins=""
-for attempt in 1 2 3 4 5 6; do
-    if CORNER=both ECO_EXTRA_PINS="$extra_pins" openroad -no_init -exit flow/common/eco_hold.tcl \
-        > $logs/eco_hold.log 2>&1; then
-        exit 0
-    fi
-    pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $logs/eco_hold.log | head -1)
-    if [ -z "$pin" ]; then
-        echo "eco: stopped without DRT-1231, see $logs/eco_hold.log" >&2
-        exit 1
-    fi
-    echo "eco: attempt $attempt stopped on $pin" >> $logs/eco_attempts.log
-    extra_pins="$extra_pins $pin"
+stage=5_route
+for mode in ${ECO_MODES:-func}; do
+    sdc=constraints/$LEVEL.$mode.sdc
+    [ $mode = func ] && sdc=$SDC_FILE
+    eco_pass $mode $stage 5_eco_$mode $sdc || exit 1
+    stage=5_eco_$mode
 done
-echo "eco: no clean route after $attempt attempts" >&2
-exit 1
+cp build/$LEVEL/$stage.odb build/$LEVEL/5_eco.odb

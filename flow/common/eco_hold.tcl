@@ -1,17 +1,23 @@
 # Hold repair on the routed database with its extracted parasitics, both
-# corners loaded. Only the nets that the repair or the legalizer touched
-# lose their wires and are routed again.
+# corners loaded, in one mode a session. Only the nets that the repair or
+# the legalizer touched lose their wires and are routed again.
 source flow/common/open.tcl
 set ::clock_tree_built 1
-read_stage 5_route.odb
+set stage_in $::env(STAGE_IN)
+set mode $::env(MODE)
+read_stage $stage_in.odb
 foreach view {slow fast} {
-    read_spef -corner $view $build/5_route.spef
+    read_spef -corner $view $build/$stage_in.spef
 }
 
 # The port budgets stand on the mean clock arrival, which the SDC takes
-# when it is read, so it is read again over the extracted parasitics.
+# when it is read, so it is read again over the extracted parasitics. The
+# shift mode keeps its test controls, since its hold paths exist only with
+# scan_en high.
 read_sdc $::env(SDC_FILE)
-free_test_controls
+if {$mode eq "func"} {
+    free_test_controls
+}
 set block [ord::get_db_block]
 
 proc net_signature {net} {
@@ -31,8 +37,34 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# slew and capacitance on the extracted wires
-repair_design
+# clock groups and taps back to their times on the routed wires, after
+# the incremental route starts so that it routes the new stages
+if {$mode eq "func"} {
+    source flow/common/clock_trim.tcl
+    set changed 0
+    if {[info exists feed_buffer]} {
+        incr changed [trim_partition_feeds $balanced_clock $clock_stage_delay]
+    }
+    incr changed [trim_taps $balanced_clock $sram_tap_lead $clock_stage_delay]
+    if {$changed} {
+        detailed_placement
+        read_sdc $::env(SDC_FILE)
+        free_test_controls
+    }
+}
+
+# slew and capacitance on the extracted wires, with room for the wires
+# that the ECO routes again
+repair_design -slew_margin 10 -cap_margin 10
+
+# Hold is repaired with the test controls held again, as sign-off holds
+# them in every mode. Free, scan_en took hold cells in front of the SE
+# pins, whose slew then broke the limit.
+if {$mode eq "func"} {
+    foreach port $test_controls {
+        set_case_analysis 0 [get_ports $port]
+    }
+}
 
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set cells_before [llength [$block getInsts]]
@@ -42,20 +74,53 @@ puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by h
 # Repair gives up on a few endpoints (RSZ-0064), such as the register
 # behind an input port, whose path has no cell to resize. Each endpoint
 # still inside the margin at the fast corner gets a delay cell in front of
-# it alone, where its setup slack at the slow corner allows one. The
+# it alone. The cell stays only where the endpoint keeps its setup margin
+# at the slow corner with the cell in place, since the cell itself takes
+# about 50 ps there; otherwise the next smaller cell is tried. The new net
+# has no parasitics yet, and sign-off read such a path 7 ps worse, so the
+# margin is wider than the flow's. The
 # endpoints are read out first, since a later timing query frees the paths.
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $eco_hold_margin] {
     lappend endpoints [get_full_name [get_property $path endpoint]]
 }
+proc setup_slack {pin} {
+    set paths [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]]
+    if {![llength $paths]} {
+        return 1e6
+    }
+    return [get_property [lindex $paths 0] slack]
+}
 set delay_cells 0
 foreach pin $endpoints {
-    set setup_paths [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]]
-    if {![llength $setup_paths] || [get_property [lindex $setup_paths 0] slack] < $eco_setup_floor} continue
-    insert_buffer -buffer_cell $eco_delay_cell -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
-        -buffer_name eco_hold_delay_$delay_cells -net_name eco_hold_delay_net_$delay_cells
-    incr delay_cells
+    foreach cell $eco_delay_cells {
+        if {[setup_slack $pin] < $eco_setup_margin} break
+        set load [get_pins $pin]
+        set net [get_nets -of_objects $load]
+        set original [[sta::sta_to_db_pin $load] getNet]
+        insert_buffer -buffer_cell $cell -net $net -load_pins $load \
+            -buffer_name eco_hold_delay_$delay_cells -net_name eco_hold_delay_net_$delay_cells
+        if {[setup_slack $pin] >= $eco_setup_margin} {
+            incr delay_cells
+            break
+        }
+        set term [sta::sta_to_db_pin $load]
+        set delayed [$term getNet]
+        set inst ""
+        foreach driver [$delayed getITerms] {
+            if {[$driver isOutputSignal]} {
+                set inst [$driver getInst]
+            }
+        }
+        if {$inst eq ""} {
+            error "eco: no delay cell drives $pin"
+        }
+        $term disconnect
+        $term connect $original
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $delayed
+    }
 }
 puts "eco: $delay_cells delay cells in front of single endpoints"
 detailed_placement
@@ -89,7 +154,7 @@ foreach pin_name [regexp -all -inline {\S+} $extra_pins] {
     }
 }
 puts "eco: $touched nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-detailed_route -output_drc $build/reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $build/reports/antennas_eco.rpt
-write_db $build/5_eco.odb
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$mode.rpt
+detailed_route -output_drc $build/reports/route_eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/reports/antennas_eco_$mode.rpt
+write_db $build/$::env(STAGE_OUT).odb

@@ -1,24 +1,25 @@
 # Partition clock feeds of the top. Each partition pin gets its own chain
 # of repeaters from the clock port, around the other partitions, with the
-# last repeater next to the pin. The top's register tree is then delayed
-# at its root, and each feed padded, so that the registers inside every
-# partition and those of the top are clocked at one time.
+# last repeater next to the pin, and the root of the top's register tree
+# gets one too. The top's tree is then delayed at its root, and each feed
+# padded, so that the registers inside every partition and those of the
+# top are clocked at one time.
 
+# mean clock arrival of a partition's registers from its clock pin, which
+# the partition's views stage measures on its routed layout
 proc view_insertion {master} {
-    foreach lib [dict get $::macro_libs $::corner] {
-        if {![string match *${master}_*.lib $lib]} continue
-        set file [open $lib]
-        set text [read $file]
-        close $file
-        if {![regexp {pin\("clk"\)[^\}]*?\{(.*?)\n    \}\n} $text -> clock_pin]} {
-            error "no clk pin in $lib"
-        }
-        if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $clock_pin -> value]} {
-            error "no max_clock_tree_path on clk in $lib"
-        }
-        return $value
+    set view [expr {$::corner eq "both" ? "slow" : $::corner}]
+    set path build/$master/${master}_${view}_clock.txt
+    if {![file exists $path]} {
+        error "no clock arrival file $path for $master"
     }
-    error "no timing view for $master at the $::corner corner"
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^registers_mean ([-0-9.]+)$} $text -> value]} {
+        error "no registers_mean in $path"
+    }
+    return $value
 }
 
 proc pin_centre {iterm_or_bterm} {
@@ -102,23 +103,16 @@ proc register_mean {clock_name} {
     return [mean $arrivals]
 }
 
-# one more buffer at the head of a chain, between its driver net and the
-# loads that the net drives now
-proc delay_stage {net_name name x y} {
+# one more delay stage in front of a chain's first repeater, at its place,
+# so that every delay stage drives a short wire and the repeater the long one
+proc delay_before {first name} {
     set block [ord::get_db_block]
-    set net [$block findNet $net_name]
-    set loads {}
-    foreach term [$net getITerms] {
-        if {[$term isInputSignal]} {
-            lappend loads $term
-        }
-    }
-    set delayed [new_buffer $name $::feed_delay_buffer $x $y $net]
-    foreach term $loads {
-        $term disconnect
-        $term connect $delayed
-    }
-    return $delayed
+    set inst [$block findInst $first]
+    set input [$inst findITerm A]
+    lassign [$inst getLocation] x y
+    set delayed [new_buffer $name $::gate_delay_buffer $x $y [$input getNet]]
+    $input disconnect
+    $input connect $delayed
 }
 
 proc build_partition_feeds {clock_port partitions} {
@@ -151,6 +145,24 @@ proc build_partition_feeds {clock_port partitions} {
     detailed_placement
     estimate_parasitics -placement
 
+    # root of the top's register tree
+    # The tree's first buffer stands among the top's registers, far from the
+    # port, so it gets a repeater chain of its own like the partitions', and
+    # the root delay goes in front of that chain's first repeater.
+    lassign [[[lindex $register_roots 0] getInst] getLocation] root_x root_y
+    set net $port_net
+    set index 0
+    foreach site [repeater_sites [list [list $port_x $port_y] [list $root_x $port_y] [list $root_x $root_y]]] {
+        set net [new_buffer ${clock_port}_root_feed_$index $feed_buffer {*}$site $net]
+        incr index
+    }
+    foreach term $register_roots {
+        $term disconnect
+        $term connect $net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+
     # the common time: the latest partition register or the top's registers
     set target [register_mean $clock_port]
     foreach feed $feeds {
@@ -160,30 +172,24 @@ proc build_partition_feeds {clock_port partitions} {
     }
     puts [format "cts: partitions and top registers aligned at %.1f ps" $target]
 
-    # root delay of the top's register tree
+    # root delay
     set stages 0
     while {[register_mean $clock_port] < $target - $::feed_tolerance && $stages < $::feed_stage_limit} {
-        set delayed [new_buffer ${clock_port}_root_delay_$stages $::feed_delay_buffer $port_x $port_y $port_net]
-        foreach term $register_roots {
-            $term disconnect
-            $term connect $delayed
-        }
-        set register_roots [list [[$block findInst ${clock_port}_root_delay_$stages] findITerm A]]
+        delay_before ${clock_port}_root_feed_0 ${clock_port}_root_feed_0_delay_$stages
         incr stages
         detailed_placement
         estimate_parasitics -placement
     }
-    puts [format "cts: %d root delay stages, top registers at %.1f ps" $stages [register_mean $clock_port]]
+    puts [format "cts: top register tree fed over %d repeaters, %d root delay stages, registers at %.1f ps" \
+        $index $stages [register_mean $clock_port]]
 
-    # padding of each feed at its first repeater
+    # padding of each feed in front of its first repeater
     foreach feed $feeds {
         lassign $feed name pin_name first insertion
         set pin [get_pins $name/$pin_name]
-        set head [[[$block findInst $first] findITerm Y] getNet]
-        lassign [[$block findInst $first] getLocation] x y
         set stages 0
         while {[arrival $pin] + $insertion < $target - $::feed_tolerance && $stages < $::feed_stage_limit} {
-            set head [delay_stage [$head getName] ${first}_delay_$stages $x $y]
+            delay_before $first ${first}_delay_$stages
             incr stages
             detailed_placement
             estimate_parasitics -placement

@@ -6,7 +6,6 @@ estimate_parasitics -placement
 # electrical repair in LVT only
 set_dont_use *_ASAP7_75t_SL
 buffer_ports
-source flow/common/unbuffer_partition_ports.tcl
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -14,7 +14,7 @@ proc master_size {master_name} {
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# slices in a row along the north edge, slice 0 at the west end
+# slices in a row under the port band, slice 0 at the west end
 set slices [instances_of tdi_slice]
 if {[llength $slices] != 4} {
     error "expected 4 slices, found [llength $slices]"
@@ -22,7 +22,7 @@ if {[llength $slices] != 4} {
 lassign [master_size tdi_slice] slice_width slice_height
 set row_width [expr {4 * $slice_width + 3 * $partition_channel}]
 set slice_x [expr {$core_margin + ($core_width - $row_width) / 2}]
-set slice_y [expr {$core_margin + $core_height - $slice_height}]
+set slice_y [expr {$core_margin + $core_height - $port_band - $slice_height}]
 foreach slice $slices {
     place_macro -macro_name $slice -location [list $slice_x $slice_y] -orientation R0
     set slice_x [expr {$slice_x + $slice_width + $partition_channel}]

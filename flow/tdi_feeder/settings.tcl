@@ -1,12 +1,16 @@
 # core outline in um, a whole number of sites (0.054) and rows (0.27)
 set core_width 486.00
-set core_height 254.88
+set core_height 258.66
 set core_margin 1.08
 
-# partitions: four slices flush with the north edge of the core, 10 um
-# apart, and the corrector 10 um under them, centred on the middle channel
+# partitions: four slices along the north edge, 10 um apart, and the
+# corrector 10 um under them, centred on the middle channel
 set partition_channel 10.0
 set corrector_gap 10.0
+
+# band of rows between the north edge and the slices for the array ports'
+# buffers, the slices' halo included (14 rows)
+set port_band 3.78
 
 # standard-cell keep-out around partitions and FIFO macros, in um
 set macro_halo 2.0
@@ -72,8 +76,12 @@ lappend routing_adjustments M7 0.15
 # partition clock feeds: repeaters along the path from the clock port,
 # with delay stages where a feed or the top's tree arrives early
 set feed_buffer BUFx12f_ASAP7_75t_L
-set feed_delay_buffer BUFx4_ASAP7_75t_L
 set feed_spacing 60.0
 set feed_clearance 4.0
 set feed_tolerance 5.0
 set feed_stage_limit 24
+
+# The top's upper tree levels drove 60 to 70 fF over 100 um and more, with
+# 60 to 70 ps of wire delay after routing, so its branches get repeaters
+# at a shorter distance.
+set clock_buffer_distance 30
