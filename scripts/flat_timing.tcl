@@ -167,6 +167,12 @@ set results [dict create \
     setup_slack [worst_slack -max] \
     hold_slack [worst_slack -min]]
 
+# worst endpoints and the worst path of each kind, for the run records
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $out/hold_${mode}_$corner.txt
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $out/hold_${mode}_$corner.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $out/setup_${mode}_$corner.txt
+report_checks -path_delay max -format full_clock_expanded -digits 1 >> $out/setup_${mode}_$corner.txt
+
 # Only drivers of unloaded nets (unread memory bits, unused address bits)
 # may go without parasitics, and no net may be annotated in part.
 if {$with_parasitics} {
