@@ -9,8 +9,10 @@ timed = /usr/bin/time -f "%e s" -o build/$(1)/logs/$(2).time
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command
 # line. DFFHQx4 has no scan twin, and without it flops map to DFFHQN.
+# ORFS's synthesis targets must run in order, so its make runs serially
+# under make -j.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 
 # Every stage depends on a stamp that holds the checksums of its inputs.
 # The stamp is rewritten only when a checksum changes, so dates of a fresh
