@@ -177,10 +177,10 @@ build/$(1)/eco.sha: $(call ECO_INPUTS,$(1)) FORCE
 # reads hold some picoseconds off the global route's estimate. The shift
 # mode is repaired at the top only: its array ports have no minimum delay
 # there, and a partition's scan_in paths would lose the setup that the
-# func mode needs. A last func pass at the top repairs the slew of the
-# nets that the shift pass's hold cells load.
-ECO_MODES_tdi_slice := func
-ECO_MODES_dose_corrector := func
+# func mode needs. A last func pass repairs the slew of the nets that the
+# earlier pass's route lengthened or its hold cells load.
+ECO_MODES_tdi_slice := func func
+ECO_MODES_dose_corrector := func func
 ECO_MODES_tdi_feeder := func shift func
 build/$(1)/5_eco.odb: build/$(1)/eco.sha
 	rm -f build/$(1)/logs/eco_attempts.log
