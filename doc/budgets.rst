@@ -154,6 +154,46 @@ The partitions' shares
 
 Each partition answers for its tree from its ``clk`` pin: the mean of its registers ``Ip``, their spread within ±25 ps of that mean, and its SRAM pins at ``Ip`` - 40 ps within ±15 ps. The partition's views stage measures these on the routed layout, at each corner, and writes them beside its timing views (``build/LEVEL/LEVEL_slow_clock.txt`` and ``_fast_clock.txt``). The top's feed delivers the clock to the partition's pin at ``T - Ip``. It is set by whole delay stages of about 25 ps at SS when the tree is built, on placement parasitics, and trimmed again by whole stages on the routed layout, on the parasitics extracted for the hold ECO (``flow/common/clock_trim.tcl``).
 
+Static drop and hold margins
+----------------------------
+
+Static drop is at most 3% per rail in total. The top's grid takes 2% and each partition 1%, counted from the partition's M6 supply pins with the macros at their Liberty power plus the assumed 4 mW or 1 mW. The partitions hold their own ports: a minimum input and output delay of 0 ps against the mean clock arrival leaves no hold margin to the top, and what the wire and the difference between the two ends add is repaired at the top. The partitions' routed hold is repaired to a margin of 12 ps in the flow (``eco_hold_margin``), which covers the 4 to 6 ps by which flat timing reads hold inside a block worse than the block alone.
+
+Budgets against the final layout
+--------------------------------
+
+Figures are from run 16, the layouts of release 1.0. Sign-off figures come from the level's own ``signoff run``, clock figures from the partition's views stage (the flow's extraction, from the partition's ``clk`` pin without a driving cell) and flat figures from ``make flat-timing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - ``tdi_slice``
+     - ``dose_corrector``
+   * - port budgets (770 ps in, 720 ps out, mask outputs 450 ps against the pin)
+     - met, setup +8.2 ps, hold +6.7 ps
+     - met, setup +8.0 ps, hold +0.9 ps
+   * - register mean from the ``clk`` pin, SS (FF)
+     - 243.9 ps (156.4 ps)
+     - 152.1 ps (99.2 ps)
+   * - register spread around the mean, SS (budget -25 to +25 ps)
+     - -25.3 to +35.0 ps
+     - -19.1 to +33.2 ps
+   * - SRAM clock pins before the register mean, SS (budget 40 ps, within 15 ps)
+     - 37.7 to 45.1 ps
+     - 26.6 to 27.1 ps
+   * - skew inside the partition, sign-off
+     - 56.0 ps
+     - 47.8 ps
+   * - static drop inside the partition (budget 1%)
+     - 0.45%
+     - 0.42%
+   * - hold buffers (budget under 10% of standard-cell area)
+     - 8.20%
+     - 2.35%
+
+The slice's latest registers lie under the row-buffer gates whose trees are deepest, up to 35 ps after the mean, and the corrector's SRAMs lead by 27 ps rather than 40 ps, because the routed tap wire was faster than its estimate and the trim moves by whole stages of about 22 ps. Across both levels the whole ``clk`` domain spans 106.1 ps at SS and 110.4 ps at FF (run 16), over the 100 ps of the budget; the causes are in the run record of release 1.0.
+
 Shift mode
 ----------
 

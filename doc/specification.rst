@@ -342,7 +342,7 @@ Floorplan
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
-Utilization counts standard cells, taps and macros over the core area, as OpenROAD reports it, and must be 54% in both partitions on the final layout. The outlines of this pass were sized from the first synthesis with the scan swap and an allowance of 15% for the tree and repair (run record "First synthesis", section Partition outlines). The table gives the area of the final layouts of run 13 (``make partition-area``) and the core that 54% makes of it. Each core keeps a margin of 1.08 um to its die, and its sides are whole numbers of sites (0.054 um) and rows (0.27 um).
+Utilization counts standard cells, taps and macros over the core area, as OpenROAD reports it, and must be 54% in both partitions on the final layout. The outlines of the first pass were sized from the first synthesis with the scan swap and an allowance of 15% for the tree and repair (run record "First synthesis", section Partition outlines). At RTL freeze they were fixed at 54% of the final area of run 13, and the table gives that derivation and the final layout of release 1.0 (run 16, ``make partition-area``). Each core keeps a margin of 1.08 um to its die, and its sides are whole numbers of sites (0.054 um) and rows (0.27 um).
 
 .. list-table::
    :header-rows: 1
@@ -353,23 +353,20 @@ Utilization counts standard cells, taps and macros over the core area, as OpenRO
    * - macros
      - 5 x 33.25 x 46.8 = 7,781 um\ :sup:`2`
      - 2 x 1,556 = 3,112 um\ :sup:`2`
-   * - cells, taps and macros, final layout
+   * - cells, taps and macros, run 13
      - 10,798 um\ :sup:`2`
      - 5,131 um\ :sup:`2`
-   * - core at 54%
-     - 10,798 / 0.54 = 19,996 um\ :sup:`2`
-     - 5,131 / 0.54 = 9,502 um\ :sup:`2`
-   * - core in use
-     - 109.35 x 183.06 = 20,018 um\ :sup:`2` (53.94%)
-     - 198.558 x 48.60 = 9,650 um\ :sup:`2` (53.17%)
-   * - core at 54% on this area
-     - 109.35 x 183.06 um (unchanged)
+   * - core at 54% of run 13
+     - 109.35 x 183.06 um
      - 195.48 x 48.60 um
    * - die
-     - 111.51 x 185.22 um
-     - 197.64 x 50.76 um
+     - 111.51 x 185.22 um (20,653.9 um\ :sup:`2`)
+     - 197.64 x 50.76 um (10,032.2 um\ :sup:`2`)
+   * - cells, taps and macros, run 16
+     - 10,844 um\ :sup:`2` (54.17%)
+     - 5,107 um\ :sup:`2` (53.75%)
 
-The slice keeps its outline. Its width holds two columns of history macros (2 x 33.25 um) and the channel of comparators between them, and its height a stack of three macros (3 x 46.8 = 140.4 um) with the band above for the mask registers. The corrector keeps the height of one macro with its halos, so the 54% outline is 3.08 um narrower than the one in use.
+The slice's width holds two columns of history macros (2 x 33.25 um) and the channel of comparators between them, and its height a stack of three macros (3 x 46.8 = 140.4 um) with the band above for the mask registers. The corrector keeps the height of one macro with its halos.
 
 Top level
 ~~~~~~~~~

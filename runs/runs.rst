@@ -281,6 +281,85 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's function
      - 
      - 
      - :doc:`full_pass`
+   * - 14
+     - ``dose_corrector``
+     - routed, GDS, sign-off FAIL
+     - -61.2 (sign-off, ``scan_in[0]``, after a shift-mode hold pass)
+     - -281.5
+     - +11.5 (sign-off)
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`clock_balance`
+   * - 15
+     - ``tdi_slice``
+     - routed, GDS, sign-off FAIL
+     - -1.8 (sign-off, ``cfg_wdata[15]``)
+     - -2.8
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`clock_balance`
+   * - 15
+     - ``dose_corrector``
+     - routed, GDS, sign-off PASS
+     - +3.4 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`clock_balance`
+   * - 15
+     - ``tdi_feeder``
+     - routed, GDS, sign-off without drc and lvs
+     - -23.9 (sign-off, mask outputs)
+     - -448.8
+     - +11.9 (sign-off)
+     - 0
+     - not run
+     - 
+     - 
+     - :doc:`clock_balance`
+   * - 16
+     - ``tdi_slice``
+     - routed, GDS, sign-off OPEN
+     - +8.2 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 10,844
+     - 54.2%
+     - :doc:`release_1_0`
+   * - 16
+     - ``dose_corrector``
+     - routed, GDS, sign-off PASS
+     - +8.0 (sign-off)
+     - 0
+     - +0.9 (sign-off)
+     - 0
+     - 0
+     - 5,107
+     - 53.8%
+     - :doc:`release_1_0`
+   * - 16
+     - ``tdi_feeder``
+     - routed, GDS, sign-off FAIL
+     - +0.6 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`release_1_0`
+
+Runs 14 to 16 rebuilt the clock at both levels to the clock budget (run record "Clock balance across the levels"). Run 16 is ``make signoff`` from a fresh clone, the layouts of release 1.0.
 
 Run 11 is ``make place`` at commit a52d2c0, after ``rst_n`` was registered at the partition ports. The reset path that limited the slice in run 8 now has a whole cycle, and the slice's worst path with ideal clocks moved from +2.8 ps to +63.1 ps. With 250 ps assumed at the mask ports its worst path is a mask output at +1.4 ps. Area and utilization were not read for this run.
 
