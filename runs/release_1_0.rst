@@ -74,7 +74,7 @@ Verdicts
      -
    * - ``tdi_feeder``
      - SIGNOFF FAIL
-     - see below
+     - SIGNOFF FAIL
      - clock-pin slew 124.1 ps at TT against 60 ps at ``u_core_registers.map_slice[0]``; 3 data pins over 320 ps at SS, worst 347.3 ps; the figures recorded from run 13 (cell area, hold slack, power), which moved by more than 2%; the slice's open run (listed)
 
 The release run admits no open item, so the slice's listed miss fails it there. The top's two slew items were listed in ``signoff/pending`` after the top was judged.
