@@ -3,12 +3,12 @@ Integration notes
 
 The feeder is delivered as one hardened block, ``tdi_feeder``, which is placed four times on the pattern-generator die, once under each 1,024-column quarter of the pixel array. The array lies to the north of each copy and the sibling feeders to the east and west. The block contains four ``tdi_slice`` partitions and one ``dose_corrector`` partition, and its layout and netlist hold them. Its ports and registers are described in the interface specification (Interface of tdi_feeder).
 
-The figures on this page come from run 13, the first full pass, or from views that ``make handoff`` built from its databases. The block is not signed off. The next full run will move the slices south to make room for the array ports' buffers (run record "First full pass", section What follows), so the outline height, the north pin positions and every timing figure below will be taken again from that run.
+The figures on this page come from run 16, which built the layouts of release 1.0 (run record "Run 16: release 1.0 from a clean checkout"), and from the views that ``make handoff`` collected from its databases. The block is not signed off. In that run the corrector gave SIGNOFF PASS, the slice SIGNOFF OPEN and the top SIGNOFF FAIL, and flat timing missed its skew limit and its hold limit at FF. The misses are listed under Open items.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 488.16 by 257.04 um, 1.90:1 with its long side along the array, and the core is inset by 1.08 um on every side. The abstract obstructs every layer from M1 to M9 over the outline, up to 1.08 um short of the east edge, so chip wiring passes around the block and reaches it only at its pins. Signal pins are 0.024 by 0.192 um, on M5 along the north and south edges and on M4 along the west edge. Positions below are pin centres, measured from the south-west corner along the edge (run 13, ``tdi_feeder.lef``).
+The outline is a rectangle of 488.16 by 260.82 um, 1.87:1 with its long side along the array, and the core is inset by 1.08 um on every side. The four slices stand in a row 4.86 um below the north edge, under a 3.78 um band of rows that holds the buffers of the array ports, and the corrector sits below the middle of that row. The abstract obstructs every layer from M1 to M9 over the outline, up to 1.08 um short of the east edge, so chip wiring passes around the block and reaches it only at its pins. Signal pins are 0.024 by 0.192 um, on M5 along the north and south edges and on M4 along the west edge. There are 1,049 pins on the north edge, 262 on the south edge and 130 on the west edge. Positions below are pin centres, measured from the south-west corner along the edge, as the abstract of run 16 (``tdi_feeder.lef``) gives them.
 
 .. list-table::
    :header-rows: 1
@@ -24,19 +24,19 @@ The outline is a rectangle of 488.16 by 257.04 um, 1.90:1 with its long side alo
      - 127.79 to 238.86
    * - north
      - ``arr_mask[767:512]`` (slice 2)
-     - 249.32 to 360.40
+     - 249.32 to 360.35
    * - north
      - ``arr_mask[1023:768]`` (slice 3)
      - 370.81 to 481.88
    * - north
      - ``arr_entry[5s+4:5s]`` and ``arr_valid[s]`` of slice ``s``
-     - 61.1 to 62.8, 182.3 to 184.3, 303.6 to 305.9 and 425.3 to 427.4
+     - 60.44 to 62.84, 182.12 to 184.33, 303.61 to 305.87 and 425.10 to 427.36
    * - north
      - ``arr_shift_req``
      - 244.09
    * - south
      - ``link_clk``, ``link_rst_n``, ``link_ready``, ``link_valid``
-     - 20.22 to 21.56
+     - 20.17 to 21.56
    * - south
      - ``link_data``
      - 22.00 to 135.85
@@ -56,7 +56,7 @@ The outline is a rectangle of 488.16 by 257.04 um, 1.90:1 with its long side alo
      - none
      -
 
-The mask bits of each slice run from west to east in bit order, each above the column that it drives, so the array's column wiring can leave the pins straight to the north. The east edge has no pins, and the eastern sibling can stand against it with only the die's channel between them. The 130 west pins are reached through the channel to the western sibling, whose own east edge carries no pins.
+The mask bits of each slice run from west to east in bit order, each above the column that it drives, so the array's column wiring can leave the pins straight to the north. The east edge has no pins, and the eastern sibling can stand against it with only the die's channel between them. The west pins are reached through the channel to the western sibling, whose own east edge carries no pins.
 
 Clocks
 ------
@@ -73,7 +73,7 @@ Clocks
      - 1.000 ns
      - 10 ns
    * - ``link_clk``
-     - south edge, 20.22 um
+     - south edge, 20.17 um
      - 1.333 ns
      - 10 ns
    * - ``pclk``
@@ -83,9 +83,9 @@ Clocks
 
 The three clocks are asynchronous to each other. The sibling feeders need no phase relation to this one.
 
-The array ports are timed against the array's own flops, which are assumed to be clocked 450 ps after the ``clk`` edge reaches this block's ``clk`` pin, at every corner. The chip's clock tree must keep that offset between the feeder's pin and the flops of the array quarter above it. Counted from the feeder's pin, a mask must then be valid at its port 200 ps before the next edge, and ``arr_shift_req`` arrives 1,100 ps after the edge that launched it. If the array is clocked earlier than that, the difference is taken from the mask outputs' setup margin, and if it is clocked later, from the request's.
+The array ports are timed against the array's own flops, which are assumed to be clocked 450 ps after the ``clk`` edge reaches this block's ``clk`` pin, at every corner. The chip's clock tree must keep that insertion between the feeder's pin and the flops of the array quarter above it. Counted from the feeder's pin, a mask must then be valid at its port 200 ps before the next edge, and ``arr_shift_req`` arrives 1,100 ps after the edge that launched it. If the array is clocked earlier than that, the difference is taken from the mask outputs' setup margin, and if it is clocked later, from the request's. In run 16 the top's sign-off left 8.3 ps of setup slack at SS on the mask outputs and 0.6 ps on the request, so the chip has almost no room to move the array's clock in either direction.
 
-The clock arrivals inside the block are given in the delivered report ``clock_arrival.txt``. Its summary for run 13 (``make flat-timing`` on the final netlists and sign-off's parasitics) is below, as the late arrival after the ``clk`` pin. Neither the insertion limit of 595 ps nor the skew limit of 100 ps is met yet.
+The clock arrivals inside the block are given in the delivered report ``clock_arrival.txt``, which ``make flat-timing`` wrote from the final netlists of all three levels and sign-off's parasitics. Its summary for run 16 is below, as the late arrival after the ``clk`` pin. The insertion limit of 595 ps is met at SS. The skew limit of 100 ps is missed at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -94,26 +94,28 @@ The clock arrivals inside the block are given in the delivered report ``clock_ar
      - SS (ps)
      - FF (ps)
    * - partition clock pins, at the cells that each drives
-     - 238.0 to 350.8
-     - 157.5 to 203.7
+     - 248.2 to 333.0
+     - 166.7 to 194.3
    * - SRAM clock pins in the partitions
-     - 366.2 to 469.7
-     - 248.3 to 295.0
+     - 426.4 to 460.0
+     - 270.6 to 295.8
    * - row FIFO macros (``rclk``)
-     - 493.2 to 561.0
-     - 331.7 to 409.2
+     - 435.4 to 465.6
+     - 291.0 to 308.3
    * - slice registers that drive the array ports
-     - 419.5 to 516.0
-     - 265.2 to 327.6
+     - 459.4 to 510.3
+     - 290.6 to 327.0
    * - ``arr_shift_req`` capture register
-     - 663.9
-     - 448.1
+     - 479.0
+     - 337.6
    * - largest insertion, any register
-     - 713.4
-     - 491.7
+     - 532.5 (``u_core_registers.map_slice[0]``)
+     - 381.0 (``u_gearbox.slot_0[61]``)
    * - skew across the ``clk`` domain
-     - 347.3
-     - 243.4
+     - 106.1
+     - 110.4
+
+The earliest sinks of the domain are an SRAM clock pin of ``u_slice_1`` at SS and one of the corrector at FF.
 
 Resets
 ------
@@ -136,14 +138,14 @@ Each domain has its own active-low reset, which is asserted asynchronously and r
      - ``pclk``
      - 80 ns
 
-The minimum length assumes that every clock runs at its functional period while the reset is low, because the reset has to cross into the other domains through their synchronizers (Goldeneye-TDI specification, section Resets).
+The minimum length assumes that every clock runs at its functional period while the reset is low, because the reset has to cross into the other domains through their synchronizers (Goldeneye-TDI specification, section Resets). In the four-state simulation of run 16 (``make reset-xstate``), ``link_ready``, ``arr_valid``, ``pready`` and ``pslverr`` were known after reset in the RTL and in the final netlist. ``arr_mask`` and ``arr_entry`` stay unknown until the first step writes them, so the array must qualify them with ``arr_valid``.
 
 Scan and test mode
 ------------------
 
 In functional operation ``scan_en`` and ``scan_mode`` must be held at 0. For shift, both are set to 1 and all three clocks run at 10 ns. ``scan_en`` opens every clock gate through its test enable, and ``scan_mode`` bypasses the reset synchronizers so that the tester controls each reset pin directly. In shift the scan ports are timed with a delay of at most half the period against the mean clock arrival of their registers.
 
-There are 22 chains, each within one clock domain, so no lockup latches are needed. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A chain can invert between its ends, so patterns must be generated from the delivered netlists, which fix the order and polarity of every chain. The lengths below are those that the scan shift simulation found on the final netlists of run 13 (``make scan-shift``), where every chain shifted without error.
+There are 22 chains, each within one clock domain, so no lockup latches are needed. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A chain can invert between its ends, so patterns must be generated from the delivered netlists, which fix the order and polarity of every chain. The lengths below are those that the scan shift simulation of run 16 (``make scan-shift``) found on the final netlists. Every chain of the three levels shifted without error.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +165,7 @@ There are 22 chains, each within one clock domain, so no lockup latches are need
    * - 18, 19
      - top level
      - ``clk``
-     - 818, 809
+     - 817, 810
    * - 20
      - top level
      - ``link_clk``
@@ -173,21 +175,64 @@ There are 22 chains, each within one clock domain, so no lockup latches are need
      - ``pclk``
      - 90
 
+The chains hold 21,717 flops in all.
+
 Supplies and bumps
 ------------------
 
 The block has one supply domain, ``VDD`` and ``VSS``, at the kit's nominal 0.70 V, and it is timed at 0.63 V (SS) and 0.77 V (FF). Its supply pins are the M9 straps of its mesh, 76 of each net, 2 um wide, with one ``VDD`` and ``VSS`` pair every 6.4 um across the whole width. The mesh is on M8 and M9 and drops to the partitions' M6 pins. Static drop is limited to 3% on each rail, of which 2% is in the top's mesh and 1% inside a partition. It is measured from the bumps, which the analysis takes as ideal sources, so any drop above the bumps belongs to the chip's own budget.
 
-The die's bump map belongs to the chip, so the top's analysis assumes a flip-chip array over the feeder. It has 10 by 5 bump sites on a 50 um grid, at x = 25 to 475 um and y = 25 to 225 um in the block's coordinates, with ``VDD`` and ``VSS`` alternating and ``VDD`` at the south-west site. Each bump is a 16 um pad that lands on every M9 strap of its own net under it, and each such strap is fed at the bump's centre and 7 um to either side, which gives 189 feed points for each net. ``scripts/bump_sources.tcl`` writes these points from the top's floorplan database into ``signoff/tdi_feeder.bumps.toml``, which sign-off's drop analysis reads.
+The top's analysis counts each partition at the power of its own sign-off run, 39.83 mW for every slice and 17.99 mW for the corrector. Run 16 gave these drops.
 
-At integration the chip's bump map replaces the assumed array. The chip supplies the centre and net of every bump over the feeder, in the block's own coordinates (origin at the south-west corner of the outline, as in the abstract), and these sites take the place of the assumed grid in ``scripts/bump_sources.tcl``. ``make signoff/tdi_feeder.bumps.toml`` then writes the feed points again, and the top's sign-off is run again for its drop. Every bump must land on at least one M9 strap of its own net, or the script stops. With the assumed array, run 13 gave 2.39% on ``VDD`` and 2.10% on ``VSS`` in the top's mesh, at the corrector's supply pins, which is over its 2%. A chip map that is sparser over the feeder than the assumed array will generally raise them.
+.. list-table::
+   :header-rows: 1
 
-In the sustained workload of run 13, sign-off gave 39.4 mW for a slice and 17.9 mW for the corrector, and 58.2 mW for the top with the corrector's figure included but the slices counted only with what their timing models state. These figures rest on the typical-only SRAM views and are estimates. A figure for the whole block has not been measured yet.
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Limit
+   * - ``tdi_feeder`` mesh
+     - 1.61% (11.3 mV), at ``u_row_fifo.u_bank_2``
+     - 1.66% (11.6 mV), at ``u_corrector``
+     - 2%
+   * - ``tdi_slice``
+     - 0.45% (3.15 mV)
+     - 0.43% (2.98 mV)
+     - 1%
+   * - ``dose_corrector``
+     - 0.41% (2.90 mV)
+     - 0.42% (2.96 mV)
+     - 1%
+
+Even with the worst figures of the two levels added, the drop stays at 2.09% or less against 3%.
+
+The die's bump map belongs to the chip, so these figures rest on an assumed flip-chip array over the feeder. It has 10 by 5 bump sites on a 50 um grid, at x = 25 to 475 um and y = 25 to 225 um in the block's coordinates, with ``VDD`` and ``VSS`` alternating and ``VDD`` at the south-west site. Each bump is a 16 um pad that lands on every M9 strap of its own net under it, and each such strap is fed at the bump's centre and 7 um to either side, which gives 189 feed points for each net. ``scripts/bump_sources.tcl`` writes these points from the top's floorplan database into ``signoff/tdi_feeder.bumps.toml``, which sign-off's drop analysis reads.
+
+At integration the chip's bump map replaces the assumed array. The chip supplies the centre and net of every bump over the feeder, in the block's own coordinates (origin at the south-west corner of the outline, as in the abstract), and these sites take the place of the assumed grid in ``scripts/bump_sources.tcl``. ``make signoff/tdi_feeder.bumps.toml`` then writes the feed points again, and the top's sign-off is run again for its drop. Every bump must land on at least one M9 strap of its own net, or the script stops. A chip map that is sparser over the feeder than the assumed array will generally raise the drop, and the top's mesh has 0.34 points of its 2% left on ``VSS``.
+
+Power
+-----
+
+In the sustained workload of run 16 (``func`` mode, TT, every clock at its functional period), sign-off gave these figures. The top's figure is the whole block, with each partition counted at its own run's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+   * - ``tdi_slice``, each
+     - 39.83
+   * - ``dose_corrector``
+     - 17.99
+   * - ``tdi_feeder``, whole block
+     - 217.9
+
+That leaves about 40.6 mW for the top's own cells and its six FIFO macros. The figures rest on the typical-only SRAM views and on the macro power that the drop analysis assumes (4 mW for each ``fakeram7_64x256`` and 1 mW for each ``fakeregfile_32x46`` over the Liberty power), so they are estimates. Glitch power is left out, because the activity comes from a simulation without cell delays.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of every level into ``build/handoff/`` from the final databases as they stand, and it runs no stage of the flow. It needs the levels built to GDS with their sign-off parasitics (``make signoff``) and the flat arrival report (``make flat-timing``). If any input is missing or older than the final database that it belongs to, the target names every such file, removes the manifest and fails. The top's abstract and timing models are written by OpenROAD from its final database, one corner in each session, because with several corners loaded the fast model takes the slow delays. They are written again only when an input changes. On the databases of run 13 the target wrote 35 files in about one minute on 4 threads.
+``make handoff`` collects the views of every level into ``build/handoff/`` from the final databases as they stand, and it runs no stage of the flow. It needs the levels built to GDS with their sign-off parasitics (``make signoff``) and the flat arrival report (``make flat-timing``). If any input is missing or older than the final database that it belongs to, the target names every such file, removes the manifest and fails. The top's abstract and timing models are written by OpenROAD from its final database, one corner in each session, because with several corners loaded the fast model takes the slow delays. They are written again only when an input changes. On the databases of run 16 the target wrote 35 files, the logs included, and the manifest in 76 s with 2 threads.
 
 In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corrector``.
 
@@ -222,45 +267,31 @@ In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corr
      - ``manifest.txt``
      - the SHA-256 checksum of every other file, the commit of the checkout with any paths that differ from it, and the checksum of each final database
 
-The checksums can be verified with ``grep -v '^#' manifest.txt | sha256sum -c`` in the hand-off folder. The logs of the top's view sessions are kept in ``logs/``.
+The checksums can be verified with ``grep -v '^#' manifest.txt | sha256sum -c`` in the hand-off folder. The logs of the top's view sessions are kept in ``logs/``. The manifest of run 16 names commit 148e883, with two layout pictures and the recorded sign-off figures changed in the working tree. None of them is an input of a flow stage.
 
 The kit's memory macros (``fakeram7_64x256``, ``fakeregfile_32x46``) have no layout, so the GDS holds them only as references to cells without content, and the chip's memories must be merged in their place. Their timing views are typical only, so every path through a macro is an estimate. The SDC files source the port-budget procedures of the sign-off installation (``/opt/signoff/sdc.tcl``), which place the link, APB and scan port delays on the register nearest the mean clock arrival, so the files cannot be read by a timer without them. The timing models are written for the ``func`` mode only and do not cover shift.
 
 Open items
 ----------
 
-These misses of run 13 stand in ``signoff/pending`` and will be measured again in the next full run.
+These misses of run 16 stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure, run 13
-   * - flat insertion and skew
-     - insertion 713.4 ps at SS against 595 ps, skew 347.3 ps (SS) and 243.4 ps (FF) against 100 ps
-   * - flat hold
-     - -2.6 ps (SS) and -3.3 ps (FF) in ``func``, -182.1 ps and -129.4 ps in ``shift``
-   * - array-port buffers
-     - 1,052 array ports meet the slices' pins with no buffer between
-   * - shift hold at the request
-     - -151.8 ps at SS from ``arr_shift_req`` to its capture register, 253 endpoints at FF
-   * - shift hold at the mask outputs
-     - -27.0 ps at FF on 309 of 1,105 mask outputs
-   * - request register port skew
-     - 81.5 ps at SS against 50 ps
-   * - slew
-     - 7 pins over 320 ps at SS, worst 345.4 ps
-   * - static drop in the top's mesh
-     - 2.39% (``VDD``) and 2.10% (``VSS``) against 2%, with the assumed bumps
-   * - SRAM power in the drop analysis
-     - the locked limits add 4 mW and 1 mW to each macro's own Liberty power, about 6.8 mW per history SRAM and 5.84 mW per FIFO macro in all
-   * - slice setup
-     - -5.5 ps at SS on 2 paths from ``scan_in[0]``, which carries no data in ``func``
-   * - levels
-     - the slice's own sign-off run is open, so the top's check of its levels is open too
-   * - corrector utilization
-     - 53.17% against 54%
-   * - cell count
-     - 84,609 at first synthesis against about 109,000 planned
+     - Figure, run 16
+   * - ``flat_timing``
+     - skew 106.1 ps at SS and 110.4 ps at FF against 100 ps, and hold -16.2 ps at FF in ``func`` from ``scan_in[19]`` to ``u_gearbox.chunk_data[19]``. The insertion (532.5 ps) and the ``shift`` mode pass.
+   * - ``tdi_slice:electrical:slew/*``
+     - 330 ps at SS and 352 ps at FF against 320 ps on 9 to 10 scan-enable pins of the mask registers, all on one net of 38 loads over 70 um
+   * - ``tdi_feeder:levels``
+     - open, because the slice's own run is open on its slew item
+   * - ``tdi_feeder:electrical:slew/*``
+     - 3 pins over 320 ps at SS, worst 347.3 ps (``_18263_/A1``), on nets that the corrector's ``coef_rdata`` outputs drive across the top without a buffer
+   * - ``tdi_feeder:clocks:slew/*``
+     - 124.1 ps at TT against 60 ps at ``u_core_registers.map_slice[0]``, the one register of a leaf that the tree builder drove from 160 um away
 
-Four of them bear on integration. The repair of the array-port buffers moves the slices south, which changes the outline height and the north pin positions. The drop in the top's mesh depends on the chip's bump map. The hold misses at the array ports in the ``shift`` mode stand until the top's hold repair covers that mode, and the clock arrivals will change with the alignment of the top's tree.
+The top's run also failed its record check, because the figures recorded for the top were still those of run 13 when it was judged. That check compares figures with their record and says nothing about the layout.
+
+Two of the items bear on integration. The skew and the FF hold miss rest on two long leaves of the top's tree, the one that also fails the clock-pin slew and one that carries the hold miss's capture register, so a repair of those leaves will change the arrivals in the delivered report. The other three items are inside the block and do not touch its outline or its pins.

@@ -52,7 +52,7 @@ Wall time in seconds, 7 threads a level, both partitions side by side.
      - 1,386
      - 38
 
-The partitions reached their views in 22 minutes and the top its GDS 41 minutes later; the top's ECO made three passes (func, shift, func). Sign-off took about 12 minutes for each partition, side by side, and 58 minutes for the top, 47 of them in DRC on 265 windows.
+The partitions reached their views in 22 minutes and the top its GDS 41 minutes later; the top's ECO made three passes (func, shift, func). The two ``make signoff`` invocations took 1,432 s (to the failed synthesis) and 7,249 s, about 2 hours 25 minutes in all, and ended with an error because not every level gave SIGNOFF PASS and flat timing failed. ``make handoff`` then wrote 35 files with their manifest in 76 s. Sign-off took about 12 minutes for each partition, side by side, and 58 minutes for the top, 47 of them in DRC on 265 windows.
 
 Verdicts
 --------
