@@ -398,6 +398,8 @@ The four slices stand in a row along the north edge in slice order, with channel
      - west of the corrector
      - 1 to 61
 
+A partition output drives its top-level net from inside the partition, through a cell that the top's repair cannot resize, and the top's timing view gives only its output slew. Every partition output whose slowest load comes within 20% of the 320 ps slew limit therefore gets a ``BUFx6f`` just outside its pin, at the tree's repair and again in the routed ECO (``flow/common/partition_outputs.tcl``). The corrector's coefficient read data, which cross about 70 um of the top, reached 347 ps without it.
+
 The six FIFO macros stand in a row 16 um apart west of the corrector, with the link registers between them and the link pins. The coordinates are those of the flow's settings (``flow/tdi_feeder/settings.tcl`` and ``macros.tcl``), which govern where they differ.
 
 Partitions route on M1 to M6 and bring their supply pins out on M6. The top routes signals on M1 to M7 and its grid on M8 and M9.
@@ -449,7 +451,11 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge. Each of the five partition clock pins, which sit at the middle of each partition's south edge, has a feed of its own: a chain of ``BUFx12f`` repeaters about 60 um apart that starts at the clock pin, runs along the south edge, up a column clear of the corrector and along the channel under the slices, and ends next to the partition's pin. The top's own flops have an ordinary tree. The flops inside every partition and those of the top are then clocked at one time. That time is the latest of the partitions' pin arrivals plus their internal insertion, which is read from the partition's timing view. The top's tree is delayed at its root, and each feed is padded at its first repeater, until both reach it (``flow/common/partition_feeds.tcl``).
 
-The flow keeps a register off the tree's trunk nets and splits any leaf whose registers spread more than 20 um, because either gave clock pins a slew over 60 ps at the typical corner. Clock nets are routed at the normal spacing.
+The flow keeps a register off the tree's trunk nets and splits any leaf whose registers spread more than 20 um, because either gave clock pins a slew over 60 ps at the typical corner. A register that the tree builder leaves alone on a branch more than 60 um from its driver moves to the nearest leaf under the same root, and the repeaters of that branch are removed. Clock nets are routed at the normal spacing.
+
+After the tree is built, its leaves and clock gates are balanced by delay stages in front of the early ones. A partition with clock gates is balanced to the mean of its gated registers, whose trees are the deepest. The top has no clock gates, and its builder's tree drove 21 leaves from one buffer, which came about 30 ps after the rest, so the top is balanced to the 90th percentile of its registers rather than their mean.
+
+On the routed layout, with the parasitics extracted for the hold ECO, each group is moved back to its time: the partition feeds and the top's root to the common time, and the SRAM taps to the register mean less the lead. A group is first brought to within one delay stage (about 22 ps at SS) before its time, and the buffer that drives its longest wire is then sized, from ``BUFx12f`` down to ``BUFx2``, which moves it by up to about 30 ps in steps of 2 to 7 ps (``flow/common/clock_trim.tcl``).
 
 SRAM clock pins are on the register tree, not on a separate tree, and are taken from an early tap about 50 ps ahead of the flops that drive their inputs. The macros need 50 ps of hold time, which does not shrink at the fast corner, and a slice has 1,320 macro inputs (5 x (256 + 6 + 2)). Clocking the macro 50 ps early meets most of that hold time without hold cells. The paths into the macro lose the same 50 ps of setup, which they can afford because each runs from a register straight to the macro pins, with about 1000 - 50 - 30 - 1.1 x 50 = 865 ps for clock-to-output and wire. The read path gains 50 ps. The macro's clock-to-output is 218 ps in its typical view, 240 ps with the 10% derate, so the read register has about 1000 + 50 - 30 - 240 = 780 ps, less its setup time, for the wires. Both figures are estimates that rest on the typical-only macro view.
 

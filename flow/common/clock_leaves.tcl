@@ -32,6 +32,95 @@ proc span {terms} {
         [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
+# The net at the top of a chain of buffers and inverters: the clock
+# port's net, or a clock gate's output for a gated tree.
+proc clock_root {net} {
+    while {1} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# A register that the tree builder left alone on a branch far from every
+# leaf is clocked through the wire repeaters that the builder then put on
+# that branch. On the top, one register sat 160 um from its driver, with
+# 124 ps of slew at TT and the latest arrival of the whole domain. Such a
+# register moves to the nearest leaf under the same root, and the
+# repeaters left without a load are removed.
+proc move_far_registers {reach_um} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {$reach_um * $dbu}]
+    set leaves {}
+    set far {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        lassign [clock_sinks $net] buffers registers
+        if {![llength $registers]} continue
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        lassign [$driver getLocation] driver_x driver_y
+        set root [clock_root $net]
+        set alone {}
+        foreach term $registers {
+            lassign [[$term getInst] getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                lappend alone $term
+            }
+        }
+        if {[llength $alone] == [llength $registers] && [llength $registers] <= 2 && ![llength $buffers]} {
+            foreach term $alone {
+                lappend far [list $term $root $net]
+            }
+        } else {
+            dict lappend leaves $root [list $driver_x $driver_y $net]
+        }
+    }
+    set moved 0
+    foreach item $far {
+        lassign $item term root net
+        if {![dict exists $leaves $root]} continue
+        lassign [[$term getInst] getLocation] x y
+        set best ""
+        set best_distance 1e18
+        foreach leaf [dict get $leaves $root] {
+            lassign $leaf leaf_x leaf_y leaf_net
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $leaf_net
+                set best_distance $distance
+            }
+        }
+        $term disconnect
+        $term connect $best
+        incr moved
+
+        # repeaters left without a load
+        while {[llength [$net getITerms]] == 1} {
+            set driver [[lindex [$net getITerms] 0] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} break
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net $input
+        }
+    }
+    puts "cts: $moved registers moved from far branches to the nearest leaf"
+}
+
 proc repair_clock_leaves {} {
     global clock_leaf_span clock_leaf_buffer
     set block [ord::get_db_block]

@@ -1,9 +1,9 @@
-# Trim of the top's clock on the routed layout. The feeds and the root
-# delay were set with placement parasitics, and the routed wires differ, so
-# each group is moved by whole delay stages back to the common time, read
-# on the extracted parasitics: the latest partition's pin arrival plus its
-# register mean. The top's registers move to it too, earlier or later,
-# since the mask paths leave no room for a later time.
+# Trim of the clock on the routed layout. The feeds, the root delay and
+# the taps were set with placement parasitics, and the routed wires
+# differ, so each group is moved back to its time, read on the extracted
+# parasitics. At the top that is the latest partition's pin arrival plus
+# its register mean, and the top's registers move to it too, earlier or
+# later, since the mask paths leave no room for a later time.
 source flow/common/partition_feeds.tcl
 
 proc mean {values} {
@@ -45,6 +45,29 @@ proc remove_stage {first stage} {
     $term connect $input_net
 }
 
+# Whole stages leave a group up to a stage off its target, so each group
+# is first brought to within a stage before the target, and the buffer
+# that drives its longest wire is then sized to close the rest. On the
+# routed corrector that buffer set its memory pins over a range of 31 ps,
+# from 113 ps with BUFx12f to 144 ps with BUFx2, in steps of 2 to 7 ps.
+set trim_cells {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+proc size_to_target {inst_name target measure} {
+    set cell [get_cells $inst_name]
+    set best [get_property $cell ref_name]
+    set best_error 1e9
+    foreach master $::trim_cells {
+        replace_cell $cell $master
+        set error [expr {abs([eval $measure] - $target)}]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    replace_cell $cell $best
+    return $best
+}
+
 proc trim_partition_feeds {clock_port step} {
     set block [ord::get_db_block]
     set groups [list [list top ${clock_port}_root_feed_0 [register_mean $clock_port]]]
@@ -52,8 +75,7 @@ proc trim_partition_feeds {clock_port step} {
         set master [$inst getMaster]
         if {![$master isBlock] || [string match fake* [$master getName]]} continue
         set name [$inst getName]
-        set reach [expr {[arrival [get_pins $name/clk]] + [view_insertion [$master getName]]}]
-        lappend groups [list $name ${name}_clock_feed_0 $reach]
+        lappend groups [list $name ${name}_clock_feed_0 [partition_reach $name]]
     }
     set target [tcl::mathfunc::max {*}[lmap group [lrange $groups 1 end] {lindex $group 2}]]
     puts [format "eco: clock groups aligned to %.1f ps" $target]
@@ -63,7 +85,7 @@ proc trim_partition_feeds {clock_port step} {
         if {[$block findInst $first] eq "NULL"} {
             error "no clock repeater $first"
         }
-        set shift [expr {round(($target - $time) / $step)}]
+        set shift [expr {int(floor(($target - $time) / $step))}]
         set stages [delay_stages $first]
         set removed 0
         while {$shift < 0 && [llength $stages]} {
@@ -77,9 +99,22 @@ proc trim_partition_feeds {clock_port step} {
             delay_before $first ${first}_trim_[llength [delay_stages $first]]
             incr changed
         }
-        puts [format "eco: %s at %.1f ps, %d stages removed, %d added" $name $time $removed [expr {max($shift, 0)}]]
+        if {$name eq "top"} {
+            set measure [list register_mean $clock_port]
+        } else {
+            set measure [list partition_reach $name]
+        }
+        set cell [size_to_target $first $target $measure]
+        incr changed
+        puts [format "eco: %s at %.1f ps, %d stages removed, %d added, %s first, now at %.1f ps" $name $time $removed \
+            [expr {max($shift, 0)}] $cell [eval $measure]]
     }
     return $changed
+}
+
+proc partition_reach {name} {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    return [expr {[arrival [get_pins $name/clk]] + [view_insertion [$master getName]]}]
 }
 
 # clock sinks below a net, through buffers and inverters
@@ -98,6 +133,10 @@ proc tree_sinks {net} {
         }
     }
     return $sinks
+}
+
+proc sinks_mean {sinks} {
+    return [mean [lmap pin $sinks {arrival $pin}]]
 }
 
 # Taps of memory clock pins and capture registers, trimmed by whole
@@ -121,7 +160,7 @@ proc trim_taps {clock lead step} {
         if {[get_property [lindex [get_property [lindex $sinks 0] clocks] 0] name] ne $clock} continue
         set target [expr {$register_mean - ([string match fake* [get_property $sink_cell ref_name]] ? $lead : 0)}]
         set time [mean [lmap pin $sinks {arrival $pin}]]
-        set shift [expr {round(($target - $time) / $step)}]
+        set shift [expr {int(floor(($target - $time) / $step))}]
         set removed 0
         while {$shift < 0} {
             set input_net [[$head findITerm A] getNet]
@@ -146,7 +185,11 @@ proc trim_taps {clock lead step} {
             delay_before $name ${name}_trim_$count
             incr changed
         }
-        puts [format "eco: %s at %.1f ps, target %.1f ps, %d stages removed, %d added" $name $time $target $removed [expr {max($shift, 0)}]]
+        set measure [list sinks_mean $sinks]
+        set cell [size_to_target $name $target $measure]
+        incr changed
+        puts [format "eco: %s at %.1f ps, target %.1f ps, %d stages removed, %d added, %s, now at %.1f ps" $name $time \
+            $target $removed [expr {max($shift, 0)}] $cell [eval $measure]]
     }
     return $changed
 }

@@ -47,8 +47,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# registers on trunks and long leaves
+# registers on far branches, on trunks and on long leaves
 source flow/common/clock_leaves.tcl
+set clock_sink_reach 60
+move_far_registers $clock_sink_reach
 repair_clock_leaves
 detailed_placement
 estimate_parasitics -placement
@@ -293,7 +295,19 @@ foreach pin [all_registers -clock_pins -clock $balanced_clock] {
     if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     lappend free_arrivals [arrival $pin]
 }
-set register_target [mean [expr {[llength $gated_arrivals] ? $gated_arrivals : $free_arrivals}]]
+# A level may aim a tree without gates at a percentile of its registers
+# rather than their mean (clock_target_percentile). On the top, one branch
+# of the builder's tree drove 21 leaves and came 30 ps after the rest, and
+# a mean target left that branch late.
+if {[llength $gated_arrivals]} {
+    set register_target [mean $gated_arrivals]
+} elseif {[info exists clock_target_percentile]} {
+    set sorted [lsort -real $free_arrivals]
+    set index [expr {int($clock_target_percentile / 100.0 * ([llength $sorted] - 1))}]
+    set register_target [expr {max([mean $free_arrivals], [lindex $sorted $index])}]
+} else {
+    set register_target [mean $free_arrivals]
+}
 puts [format "cts: free registers at %.1f ps, gated at %s, target %.1f ps" [mean $free_arrivals] \
     [expr {[llength $gated_arrivals] ? [format "%.1f ps" [mean $gated_arrivals]] : "none"}] $register_target]
 

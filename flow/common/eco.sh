@@ -15,12 +15,12 @@ eco_pass() {
     for attempt in 1 2 3 4 5 6; do
         if CORNER=both MODE=$mode STAGE_IN=$stage_in STAGE_OUT=$stage_out SDC_FILE=$sdc \
             ECO_EXTRA_PINS="$extra_pins" openroad -no_init -exit flow/common/eco_hold.tcl \
-            > $logs/eco_$mode.log 2>&1; then
+            > $logs/eco_$stage_out.log 2>&1; then
             return 0
         fi
-        local pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $logs/eco_$mode.log | head -1)
+        local pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $logs/eco_$stage_out.log | head -1)
         if [ -z "$pin" ]; then
-            echo "eco: the $mode pass stopped without DRT-1231, see $logs/eco_$mode.log" >&2
+            echo "eco: the $mode pass stopped without DRT-1231, see $logs/eco_$stage_out.log" >&2
             return 1
         fi
         echo "eco: $mode attempt $attempt stopped on $pin" >> $logs/eco_attempts.log
@@ -31,10 +31,12 @@ eco_pass() {
 }
 
 stage=5_route
+pass=1
 for mode in ${ECO_MODES:-func}; do
     sdc=constraints/$LEVEL.$mode.sdc
     [ $mode = func ] && sdc=$SDC_FILE
-    eco_pass $mode $stage 5_eco_$mode $sdc || exit 1
-    stage=5_eco_$mode
+    eco_pass $mode $stage 5_eco_${pass}_$mode $sdc || exit 1
+    stage=5_eco_${pass}_$mode
+    pass=$((pass + 1))
 done
 cp build/$LEVEL/$stage.odb build/$LEVEL/5_eco.odb

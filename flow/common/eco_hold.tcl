@@ -24,7 +24,7 @@ proc net_signature {net} {
     set pins {}
     foreach term [$net getITerms] {
         set inst [$term getInst]
-        lappend pins "[$inst getName]/[[$term getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        lappend pins "[$inst getName]/[[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
     }
     return [lsort $pins]
 }
@@ -53,9 +53,12 @@ if {$mode eq "func"} {
     }
 }
 
-# slew and capacitance on the extracted wires, with room for the wires
-# that the ECO routes again
-repair_design -slew_margin 10 -cap_margin 10
+# Slew and capacitance on the extracted wires, with room for the wires
+# that the ECO routes again. With a margin of 10%, the slice's scan-enable
+# net read 330 ps at SS after the ECO's route had lengthened it.
+source flow/common/partition_outputs.tcl
+buffer_partition_outputs 20
+repair_design -slew_margin 20 -cap_margin 20
 
 # Hold is repaired with the test controls held again, as sign-off holds
 # them in every mode. Free, scan_en took hold cells in front of the SE
@@ -92,6 +95,38 @@ proc setup_slack {pin} {
     }
     return [get_property [lindex $paths 0] slack]
 }
+# Input ports that a level lists keep a wider hold margin. The flat
+# timing counts the top's scan inputs from the mean of the whole clk
+# domain, which the partitions' registers set, and the top's own
+# registers come later than that mean at FF.
+set port_endpoints {}
+if {$mode eq "func" && [info exists input_hold_ports]} {
+    foreach path [find_timing_paths -path_delay min -corner fast -from [get_ports $input_hold_ports] \
+        -group_path_count 200 -endpoint_path_count 1 -slack_max $input_hold_margin] {
+        set pin [get_full_name [get_property $path endpoint]]
+        if {$pin ni $endpoints} {
+            lappend port_endpoints $pin
+        }
+    }
+}
+proc hold_slack {pin} {
+    set paths [find_timing_paths -path_delay min -corner fast -to [get_pins $pin]]
+    if {![llength $paths]} {
+        return 1e6
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+set port_cells 0
+foreach pin $port_endpoints {
+    for {set count 0} {$count < 3 && [hold_slack $pin] < $input_hold_margin && [setup_slack $pin] >= $eco_setup_margin} {incr count} {
+        set load [get_pins $pin]
+        insert_buffer -buffer_cell $input_hold_cell -net [get_nets -of_objects $load] -load_pins $load \
+            -buffer_name eco_port_delay_$port_cells -net_name eco_port_delay_net_$port_cells
+        incr port_cells
+    }
+}
+puts "eco: $port_cells delay cells on [llength $port_endpoints] input port endpoints"
+
 set delay_cells 0
 foreach pin $endpoints {
     foreach cell $eco_delay_cells {
@@ -154,7 +189,7 @@ foreach pin_name [regexp -all -inline {\S+} $extra_pins] {
     }
 }
 puts "eco: $touched nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$mode.rpt
-detailed_route -output_drc $build/reports/route_eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $build/reports/antennas_eco_$mode.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT).rpt
+detailed_route -output_drc $build/reports/route_$::env(STAGE_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/reports/antennas_$::env(STAGE_OUT).rpt
 write_db $build/$::env(STAGE_OUT).odb

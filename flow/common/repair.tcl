@@ -8,6 +8,12 @@ set_clock_wire_rc $clock_estimate_layer
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+source flow/common/partition_outputs.tcl
+if {[buffer_partition_outputs 25]} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # The platform bars the delay cells with the other *xp* cells. They give
 # about twice the hold delay of a buffer for the same area.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -85,3 +85,13 @@ set feed_stage_limit 24
 # 60 to 70 ps of wire delay after routing, so its branches get repeaters
 # at a shorter distance.
 set clock_buffer_distance 30
+
+# The tree without gates is balanced to its 90th percentile (cts.tcl).
+set clock_target_percentile 90
+
+# Flat timing counts the scan inputs from the mean of the whole clk
+# domain, which came 35 to 95 ps before the top's own registers at FF, so
+# their hold paths keep a wider margin here, in ps.
+set input_hold_ports {scan_in*}
+set input_hold_margin 40
+set input_hold_cell HB4xp67_ASAP7_75t_L
