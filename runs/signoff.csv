@@ -30,7 +30,7 @@ tdi_feeder,timed_endpoints,12160
 tdi_feeder,wire_length_um,181927
 tdi_slice,bench_cycles_per_row,32
 tdi_slice,bench_mask_latency_cycles,7
-tdi_slice,cell_area_um2,2958.95
+tdi_slice,cell_area_um2,3030.12
 tdi_slice,core_area_um2,20017.6
 tdi_slice,die_area_um2,20653.9
 tdi_slice,excepted_endpoints,0
