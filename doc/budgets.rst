@@ -152,17 +152,19 @@ The SRAM lead is 40 ps at SS, which gives about 24 ps at FF, where the 50 ps hol
 The partitions' shares
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition answers for its tree from its ``clk`` pin: the mean of its registers ``Ip``, their spread within ±25 ps of that mean, and its SRAM pins at ``Ip`` - 40 ps within ±15 ps. The partition's views stage measures these on the routed layout, at each corner, and writes them beside its timing views (``build/LEVEL/LEVEL_slow_clock.txt`` and ``_fast_clock.txt``). The top's feed delivers the clock to the partition's pin at ``T - Ip``. It is set by whole delay stages of about 25 ps at SS when the tree is built, on placement parasitics, and trimmed again by whole stages on the routed layout, on the parasitics extracted for the hold ECO (``flow/common/clock_trim.tcl``).
+Each partition answers for its tree from its ``clk`` pin: the mean of its registers ``Ip``, their spread within ±25 ps of that mean, and its SRAM pins at ``Ip`` - 40 ps within ±15 ps. The partition's views stage measures these on the routed layout, at each corner, and writes them beside its timing views (``build/LEVEL/LEVEL_slow_clock.txt`` and ``_fast_clock.txt``). The top's feed delivers the clock to the partition's pin at ``T - Ip``. It is set by whole delay stages of about 25 ps at SS when the tree is built, on placement parasitics. On the routed layout, on the parasitics extracted for the hold ECO, it is trimmed again to within a stage before ``T`` and then to within a few picoseconds of ``T`` by the size of the feed's first repeater (``flow/common/clock_trim.tcl``). The partition's own SRAM taps are trimmed the same way to ``Ip`` - 40 ps.
 
 Static drop and hold margins
 ----------------------------
 
 Static drop is at most 3% per rail in total. The top's grid takes 2% and each partition 1%, counted from the partition's M6 supply pins with the macros at their Liberty power plus the assumed 4 mW or 1 mW. The partitions hold their own ports: a minimum input and output delay of 0 ps against the mean clock arrival leaves no hold margin to the top, and what the wire and the difference between the two ends add is repaired at the top. The partitions' routed hold is repaired to a margin of 12 ps in the flow (``eco_hold_margin``), which covers the 4 to 6 ps by which flat timing reads hold inside a block worse than the block alone.
 
+The top's scan inputs keep a hold margin of 40 ps in the top's func passes (``input_hold_margin``). Alone, the top counts a scan input from the mean arrival of its own registers. Flat timing counts it from the mean of the whole ``clk`` domain, which the slices' 18,000 registers set, and at FF the top's registers came 35 to 95 ps after that mean in run 16, where ``scan_in[19]`` missed hold by 16.2 ps. The scan inputs have about 700 ps of setup slack in ``func``, so the delay cells cost nothing there.
+
 Budgets against the final layout
 --------------------------------
 
-Figures are from run 16, the layouts of release 1.0. Sign-off figures come from the level's own ``signoff run``, clock figures from the partition's views stage (the flow's extraction, from the partition's ``clk`` pin without a driving cell) and flat figures from ``make flat-timing``.
+Figures are from run 17. Sign-off figures come from the level's own ``signoff run``, clock figures from the partition's views stage (the flow's extraction, from the partition's ``clk`` pin without a driving cell) and flat figures from ``make flat-timing``.
 
 .. list-table::
    :header-rows: 1
@@ -171,28 +173,28 @@ Figures are from run 16, the layouts of release 1.0. Sign-off figures come from 
      - ``tdi_slice``
      - ``dose_corrector``
    * - port budgets (770 ps in, 720 ps out, mask outputs 450 ps against the pin)
-     - met, setup +8.2 ps, hold +6.7 ps
-     - met, setup +8.0 ps, hold +0.9 ps
+     - met, setup +6.2 ps, hold +6.5 ps
+     - met, setup +9.0 ps, hold +1.2 ps
    * - register mean from the ``clk`` pin, SS (FF)
-     - 243.9 ps (156.4 ps)
-     - 152.1 ps (99.2 ps)
+     - 244.0 ps (156.6 ps)
+     - 150.4 ps (96.4 ps)
    * - register spread around the mean, SS (budget -25 to +25 ps)
-     - -25.3 to +35.0 ps
-     - -19.1 to +33.2 ps
+     - -25.9 to +34.5 ps
+     - -18.7 to +33.6 ps
    * - SRAM clock pins before the register mean, SS (budget 40 ps, within 15 ps)
-     - 37.7 to 45.1 ps
-     - 26.6 to 27.1 ps
+     - 36.2 to 40.5 ps
+     - 39.4 to 41.9 ps
    * - skew inside the partition, sign-off
-     - 56.0 ps
+     - 56.2 ps
      - 47.8 ps
    * - static drop inside the partition (budget 1%)
      - 0.45%
      - 0.42%
    * - hold buffers (budget under 10% of standard-cell area)
-     - 8.20%
-     - 2.35%
+     - 8.82%
+     - 2.08%
 
-The slice's latest registers lie under the row-buffer gates whose trees are deepest, up to 35 ps after the mean, and the corrector's SRAMs lead by 27 ps rather than 40 ps, because the routed tap wire was faster than its estimate and the trim moves by whole stages of about 22 ps. Across both levels the whole ``clk`` domain spans 106.1 ps at SS and 110.4 ps at FF (run 16), over the 100 ps of the budget; the causes are in the run record of release 1.0.
+The slice's latest registers lie under the row-buffer gates whose trees are deepest, up to 35 ps after the mean, which is over the ±25 ps share, and the corrector's latest come 34 ps after. The flat window still holds, because the trim sets every group's mean to within a few picoseconds of ``T`` and the SRAM leads to 40 ps. Across both levels the whole ``clk`` domain spans 81.5 ps at SS and 87.5 ps at FF, and the latest sink stands at 508.7 ps at SS (run 17, run record "Run 17: the flat clock window and the top's slews").
 
 Shift mode
 ----------

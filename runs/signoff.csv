@@ -15,19 +15,19 @@ dose_corrector,timed_endpoints,8282
 dose_corrector,wire_length_um,117669
 tdi_feeder,bench_cycles_per_row,32
 tdi_feeder,bench_mask_latency_cycles,7
-tdi_feeder,cell_area_um2,1814.13
+tdi_feeder,cell_area_um2,1835.86
 tdi_feeder,core_area_um2,125709
 tdi_feeder,die_area_um2,127322
 tdi_feeder,excepted_endpoints,398
 tdi_feeder,exceptions,23
-tdi_feeder,hold_slack_ns,0.010598
+tdi_feeder,hold_slack_ns,0.012049
 tdi_feeder,max_delays_ns,1
 tdi_feeder,period_ns,1
-tdi_feeder,power_mw,217.911
-tdi_feeder,setup_slack_ns,0.000641
+tdi_feeder,power_mw,218
+tdi_feeder,setup_slack_ns,0.000195
 tdi_feeder,synth_cells,10901
 tdi_feeder,timed_endpoints,12160
-tdi_feeder,wire_length_um,181927
+tdi_feeder,wire_length_um,186119
 tdi_slice,bench_cycles_per_row,32
 tdi_slice,bench_mask_latency_cycles,7
 tdi_slice,cell_area_um2,3030.12
