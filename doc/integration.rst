@@ -3,12 +3,12 @@ Integration notes
 
 The feeder is delivered as one hardened block, ``tdi_feeder``, which is placed four times on the pattern-generator die, once under each 1,024-column quarter of the pixel array. The array lies to the north of each copy and the sibling feeders to the east and west. The block contains four ``tdi_slice`` partitions and one ``dose_corrector`` partition, and its layout and netlist hold them. Its ports and registers are described in the interface specification (Interface of tdi_feeder).
 
-The figures on this page come from run 16, which built the layouts of release 1.0 (run record "Run 16: release 1.0 from a clean checkout"), and from the views that ``make handoff`` collected from its databases. The block is not signed off. In that run the corrector gave SIGNOFF PASS, the slice SIGNOFF OPEN and the top SIGNOFF FAIL, and flat timing missed its skew limit and its hold limit at FF. The misses are listed under Open items.
+The figures on this page come from run 18, which built the layouts of release 1.1 (run record "Run 18: release 1.1 from a clean checkout"), and from the views that ``make handoff`` collected from its databases. In that run every level gave SIGNOFF PASS and every own check of the project passed, flat timing across the levels included.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 488.16 by 260.82 um, 1.87:1 with its long side along the array, and the core is inset by 1.08 um on every side. The four slices stand in a row 4.86 um below the north edge, under a 3.78 um band of rows that holds the buffers of the array ports, and the corrector sits below the middle of that row. The abstract obstructs every layer from M1 to M9 over the outline, up to 1.08 um short of the east edge, so chip wiring passes around the block and reaches it only at its pins. Signal pins are 0.024 by 0.192 um, on M5 along the north and south edges and on M4 along the west edge. There are 1,049 pins on the north edge, 262 on the south edge and 130 on the west edge. Positions below are pin centres, measured from the south-west corner along the edge, as the abstract of run 16 (``tdi_feeder.lef``) gives them.
+The outline is a rectangle of 488.16 by 260.82 um, 1.87:1 with its long side along the array, and the core is inset by 1.08 um on every side. The four slices stand in a row 4.86 um below the north edge, under a 3.78 um band of rows that holds the buffers of the array ports, and the corrector sits below the middle of that row. The abstract obstructs every layer from M1 to M9 over the outline, up to 1.08 um short of the east edge, so chip wiring passes around the block and reaches it only at its pins. Signal pins are 0.024 by 0.192 um, on M5 along the north and south edges and on M4 along the west edge. There are 1,049 pins on the north edge, 262 on the south edge and 130 on the west edge. Positions below are pin centres, measured from the south-west corner along the edge, as the abstract of run 18 (``tdi_feeder.lef``) gives them.
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +83,9 @@ Clocks
 
 The three clocks are asynchronous to each other. The sibling feeders need no phase relation to this one.
 
-The array ports are timed against the array's own flops, which are assumed to be clocked 450 ps after the ``clk`` edge reaches this block's ``clk`` pin, at every corner. The chip's clock tree must keep that insertion between the feeder's pin and the flops of the array quarter above it. Counted from the feeder's pin, a mask must then be valid at its port 200 ps before the next edge, and ``arr_shift_req`` arrives 1,100 ps after the edge that launched it. If the array is clocked earlier than that, the difference is taken from the mask outputs' setup margin, and if it is clocked later, from the request's. In run 16 the top's sign-off left 8.3 ps of setup slack at SS on the mask outputs and 0.6 ps on the request, so the chip has almost no room to move the array's clock in either direction.
+The array ports are timed against the array's own flops, which are assumed to be clocked 450 ps after the ``clk`` edge reaches this block's ``clk`` pin, at every corner. The chip's clock tree must keep that insertion between the feeder's pin and the flops of the array quarter above it. Counted from the feeder's pin, a mask must then be valid at its port 200 ps before the next edge, and ``arr_shift_req`` arrives 1,100 ps after the edge that launched it. If the array is clocked earlier than that, the difference is taken from the mask outputs' setup margin, and if it is clocked later, from the request's. In run 18 the top's sign-off left 25.3 ps of setup slack at SS on the mask outputs and 0.2 ps on the request, so the chip may clock the array up to about 25 ps earlier than assumed, and no later.
 
-The clock arrivals inside the block are given in the delivered report ``clock_arrival.txt``, which ``make flat-timing`` wrote from the final netlists of all three levels and sign-off's parasitics. Its summary for run 16 is below, as the late arrival after the ``clk`` pin. The insertion limit of 595 ps is met at SS. The skew limit of 100 ps is missed at both corners.
+The clock arrivals inside the block are given in the delivered report ``clock_arrival.txt``, which ``make flat-timing`` wrote from the final netlists of all three levels and sign-off's parasitics. Its summary for run 18 is below, as the late arrival after the ``clk`` pin. Both limits are met, the insertion of 595 ps at SS and the skew of 100 ps at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -94,28 +94,28 @@ The clock arrivals inside the block are given in the delivered report ``clock_ar
      - SS (ps)
      - FF (ps)
    * - partition clock pins, at the cells that each drives
-     - 248.2 to 333.0
-     - 166.7 to 194.3
+     - 248.5 to 317.2
+     - 161.3 to 184.7
    * - SRAM clock pins in the partitions
-     - 426.4 to 460.0
-     - 270.6 to 295.8
+     - 427.2 to 437.8
+     - 250.4 to 285.9
    * - row FIFO macros (``rclk``)
-     - 435.4 to 465.6
-     - 291.0 to 308.3
+     - 431.8 to 435.9
+     - 287.1 to 291.7
    * - slice registers that drive the array ports
-     - 459.4 to 510.3
-     - 290.6 to 327.0
+     - 459.8 to 490.5
+     - 285.2 to 315.4
    * - ``arr_shift_req`` capture register
-     - 479.0
-     - 337.6
+     - 473.9
+     - 333.1
    * - largest insertion, any register
-     - 532.5 (``u_core_registers.map_slice[0]``)
-     - 381.0 (``u_gearbox.slot_0[61]``)
+     - 508.7 (``u_slice_0/row_buffer[0].chunk[25].group_data[1]``)
+     - 337.9 (``u_gearbox.slot_2[93]``)
    * - skew across the ``clk`` domain
-     - 106.1
-     - 110.4
+     - 81.5
+     - 87.5
 
-The earliest sinks of the domain are an SRAM clock pin of ``u_slice_1`` at SS and one of the corrector at FF.
+The earliest sinks of the domain are the corrector's SRAM clock pins at both corners.
 
 Resets
 ------
@@ -138,14 +138,14 @@ Each domain has its own active-low reset, which is asserted asynchronously and r
      - ``pclk``
      - 80 ns
 
-The minimum length assumes that every clock runs at its functional period while the reset is low, because the reset has to cross into the other domains through their synchronizers (Goldeneye-TDI specification, section Resets). In the four-state simulation of run 16 (``make reset-xstate``), ``link_ready``, ``arr_valid``, ``pready`` and ``pslverr`` were known after reset in the RTL and in the final netlist. ``arr_mask`` and ``arr_entry`` stay unknown until the first step writes them, so the array must qualify them with ``arr_valid``.
+The minimum length assumes that every clock runs at its functional period while the reset is low, because the reset has to cross into the other domains through their synchronizers (Goldeneye-TDI specification, section Resets). In the four-state simulation of run 18 (``make reset-xstate``), ``link_ready``, ``arr_valid``, ``pready`` and ``pslverr`` were known after reset in the RTL and in the final netlist. ``arr_mask`` and ``arr_entry`` stay unknown until the first step writes them, so the array must qualify them with ``arr_valid``.
 
 Scan and test mode
 ------------------
 
 In functional operation ``scan_en`` and ``scan_mode`` must be held at 0. For shift, both are set to 1 and all three clocks run at 10 ns. ``scan_en`` opens every clock gate through its test enable, and ``scan_mode`` bypasses the reset synchronizers so that the tester controls each reset pin directly. In shift the scan ports are timed with a delay of at most half the period against the mean clock arrival of their registers.
 
-There are 22 chains, each within one clock domain, so no lockup latches are needed. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A chain can invert between its ends, so patterns must be generated from the delivered netlists, which fix the order and polarity of every chain. The lengths below are those that the scan shift simulation of run 16 (``make scan-shift``) found on the final netlists. Every chain of the three levels shifted without error.
+There are 22 chains, each within one clock domain, so no lockup latches are needed. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A chain can invert between its ends, so patterns must be generated from the delivered netlists, which fix the order and polarity of every chain. The lengths below are those that the scan shift simulation of run 18 (``make scan-shift``) found on the final netlists. Every chain of the three levels shifted without error.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +165,7 @@ There are 22 chains, each within one clock domain, so no lockup latches are need
    * - 18, 19
      - top level
      - ``clk``
-     - 817, 810
+     - 818, 809
    * - 20
      - top level
      - ``link_clk``
@@ -182,7 +182,7 @@ Supplies and bumps
 
 The block has one supply domain, ``VDD`` and ``VSS``, at the kit's nominal 0.70 V, and it is timed at 0.63 V (SS) and 0.77 V (FF). Its supply pins are the M9 straps of its mesh, 76 of each net, 2 um wide, with one ``VDD`` and ``VSS`` pair every 6.4 um across the whole width. The mesh is on M8 and M9 and drops to the partitions' M6 pins. Static drop is limited to 3% on each rail, of which 2% is in the top's mesh and 1% inside a partition. It is measured from the bumps, which the analysis takes as ideal sources, so any drop above the bumps belongs to the chip's own budget.
 
-The top's analysis counts each partition at the power of its own sign-off run, 39.83 mW for every slice and 17.99 mW for the corrector. Run 16 gave these drops.
+The top's analysis counts each partition at the power of its own sign-off run, 39.83 mW for every slice and 17.98 mW for the corrector. Run 18 gave these drops.
 
 .. list-table::
    :header-rows: 1
@@ -193,27 +193,27 @@ The top's analysis counts each partition at the power of its own sign-off run, 3
      - Limit
    * - ``tdi_feeder`` mesh
      - 1.61% (11.3 mV), at ``u_row_fifo.u_bank_2``
-     - 1.66% (11.6 mV), at ``u_corrector``
+     - 1.65% (11.6 mV), at ``u_corrector``
      - 2%
    * - ``tdi_slice``
      - 0.45% (3.15 mV)
-     - 0.43% (2.98 mV)
+     - 0.43% (2.99 mV)
      - 1%
    * - ``dose_corrector``
-     - 0.41% (2.90 mV)
-     - 0.42% (2.96 mV)
+     - 0.42% (2.91 mV)
+     - 0.42% (2.97 mV)
      - 1%
 
-Even with the worst figures of the two levels added, the drop stays at 2.09% or less against 3%.
+Even with the worst figures of the two levels added, the drop stays at 2.08% or less against 3%.
 
 The die's bump map belongs to the chip, so these figures rest on an assumed flip-chip array over the feeder. It has 10 by 5 bump sites on a 50 um grid, at x = 25 to 475 um and y = 25 to 225 um in the block's coordinates, with ``VDD`` and ``VSS`` alternating and ``VDD`` at the south-west site. Each bump is a 16 um pad that lands on every M9 strap of its own net under it, and each such strap is fed at the bump's centre and 7 um to either side, which gives 189 feed points for each net. ``scripts/bump_sources.tcl`` writes these points from the top's floorplan database into ``signoff/tdi_feeder.bumps.toml``, which sign-off's drop analysis reads.
 
-At integration the chip's bump map replaces the assumed array. The chip supplies the centre and net of every bump over the feeder, in the block's own coordinates (origin at the south-west corner of the outline, as in the abstract), and these sites take the place of the assumed grid in ``scripts/bump_sources.tcl``. ``make signoff/tdi_feeder.bumps.toml`` then writes the feed points again, and the top's sign-off is run again for its drop. Every bump must land on at least one M9 strap of its own net, or the script stops. A chip map that is sparser over the feeder than the assumed array will generally raise the drop, and the top's mesh has 0.34 points of its 2% left on ``VSS``.
+At integration the chip's bump map replaces the assumed array. The chip supplies the centre and net of every bump over the feeder, in the block's own coordinates (origin at the south-west corner of the outline, as in the abstract), and these sites take the place of the assumed grid in ``scripts/bump_sources.tcl``. ``make signoff/tdi_feeder.bumps.toml`` then writes the feed points again, and the top's sign-off is run again for its drop. Every bump must land on at least one M9 strap of its own net, or the script stops. A chip map that is sparser over the feeder than the assumed array will generally raise the drop, and the top's mesh has 0.35 points of its 2% left on ``VSS``.
 
 Power
 -----
 
-In the sustained workload of run 16 (``func`` mode, TT, every clock at its functional period), sign-off gave these figures. The top's figure is the whole block, with each partition counted at its own run's figure.
+In the sustained workload of run 18 (``func`` mode, TT, every clock at its functional period), sign-off gave these figures. The top's figure is the whole block, with each partition counted at its own run's figure.
 
 .. list-table::
    :header-rows: 1
@@ -223,11 +223,11 @@ In the sustained workload of run 16 (``func`` mode, TT, every clock at its funct
    * - ``tdi_slice``, each
      - 39.83
    * - ``dose_corrector``
-     - 17.99
+     - 17.98
    * - ``tdi_feeder``, whole block
-     - 217.9
+     - 218.0
 
-That leaves about 40.6 mW for the top's own cells and its six FIFO macros. The figures rest on the typical-only SRAM views and on the macro power that the drop analysis assumes (4 mW for each ``fakeram7_64x256`` and 1 mW for each ``fakeregfile_32x46`` over the Liberty power), so they are estimates. Glitch power is left out, because the activity comes from a simulation without cell delays.
+That leaves about 40.7 mW for the top's own cells and its six FIFO macros. The figures rest on the typical-only SRAM views and on the macro power that the drop analysis assumes (4 mW for each ``fakeram7_64x256`` and 1 mW for each ``fakeregfile_32x46`` over the Liberty power), so they are estimates. Glitch power is left out, because the activity comes from a simulation without cell delays.
 
 Hand-off views
 --------------
@@ -274,24 +274,4 @@ The kit's memory macros (``fakeram7_64x256``, ``fakeregfile_32x46``) have no lay
 Open items
 ----------
 
-These misses of run 16 stand in ``signoff/pending``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure, run 16
-   * - ``flat_timing``
-     - skew 106.1 ps at SS and 110.4 ps at FF against 100 ps, and hold -16.2 ps at FF in ``func`` from ``scan_in[19]`` to ``u_gearbox.chunk_data[19]``. The insertion (532.5 ps) and the ``shift`` mode pass.
-   * - ``tdi_slice:electrical:slew/*``
-     - 330 ps at SS and 352 ps at FF against 320 ps on 9 to 10 scan-enable pins of the mask registers, all on one net of 38 loads over 70 um
-   * - ``tdi_feeder:levels``
-     - open, because the slice's own run is open on its slew item
-   * - ``tdi_feeder:electrical:slew/*``
-     - 3 pins over 320 ps at SS, worst 347.3 ps (``_18263_/A1``), on nets that the corrector's ``coef_rdata`` outputs drive across the top without a buffer
-   * - ``tdi_feeder:clocks:slew/*``
-     - 124.1 ps at TT against 60 ps at ``u_core_registers.map_slice[0]``, the one register of a leaf that the tree builder drove from 160 um away
-
-The top's run also failed its record check, because the figures recorded for the top were still those of run 13 when it was judged. That check compares figures with their record and says nothing about the layout.
-
-Two of the items bear on integration. The skew and the FF hold miss rest on two long leaves of the top's tree, the one that also fails the clock-pin slew and one that carries the hold miss's capture register, so a repair of those leaves will change the arrivals in the delivered report. The other three items are inside the block and do not touch its outline or its pins.
+Run 18 left no open item, so the project has no ``signoff/pending`` list. Three margins are thin and bear on integration. The request input ``arr_shift_req`` meets setup at SS by 0.2 ps, so the array's clock must not arrive later than the assumed 450 ps. The corrector's hold at FF is met by 1.2 ps inside the partition. The slice's latest registers come 34.5 ps after its register mean, over the ±25 ps share of the clock budget, although the flat window across both levels is met.

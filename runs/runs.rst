@@ -358,8 +358,74 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's function
      - 
      - 
      - :doc:`release_1_0`
+   * - 17
+     - ``tdi_slice``
+     - routed, GDS, sign-off PASS
+     - +6.2 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 10,869
+     - 54.3%
+     - :doc:`flat_clock`
+   * - 17
+     - ``dose_corrector``
+     - routed, GDS, sign-off PASS
+     - +9.0 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     - 0
+     - 0
+     - 5,101
+     - 53.7%
+     - :doc:`flat_clock`
+   * - 17
+     - ``tdi_feeder``
+     - routed, GDS, sign-off FAIL (two stale pending rows)
+     - +0.2 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`flat_clock`
+   * - 18
+     - ``tdi_slice``
+     - routed, GDS, sign-off PASS
+     - +6.2 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 10,869
+     - 54.3%
+     - :doc:`release_1_1`
+   * - 18
+     - ``dose_corrector``
+     - routed, GDS, sign-off PASS
+     - +9.0 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     - 0
+     - 0
+     - 5,101
+     - 53.7%
+     - :doc:`release_1_1`
+   * - 18
+     - ``tdi_feeder``
+     - routed, GDS, sign-off TOP_VERDICT
+     - +0.2 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`release_1_1`
 
-Runs 14 to 16 rebuilt the clock at both levels to the clock budget (run record "Clock balance across the levels"). Run 16 is ``make signoff`` from a fresh clone, the layouts of release 1.0.
+Runs 14 to 16 rebuilt the clock at both levels to the clock budget (run record "Clock balance across the levels"). Run 16 is ``make signoff`` from a fresh clone, the layouts of release 1.0. Run 17 rebuilt the levels from the tree stage in the working build to close the flat clock window and the top's slews (run record "Run 17: the flat clock window and the top's slews"), and run 18 is ``make signoff`` from a fresh clone on the same flow, the layouts of release 1.1.
 
 Run 11 is ``make place`` at commit a52d2c0, after ``rst_n`` was registered at the partition ports. The reset path that limited the slice in run 8 now has a whole cycle, and the slice's worst path with ideal clocks moved from +2.8 ps to +63.1 ps. With 250 ps assumed at the mask ports its worst path is a mask output at +1.4 ps. Area and utilization were not read for this run.
 

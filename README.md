@@ -4,36 +4,36 @@ Goldeneye-TDI is the time-delay-integration pattern feeder for one 1,024-column 
 
 ![placed top level](runs/tdi_feeder.png)
 
-This is release 1.0. Its figures come from run 16, one `make signoff` from a fresh clone with an empty build folder, on the flow of 76804c5 (runs/release_1_0.rst).
+This is release 1.1. Its figures come from run 18, one `make signoff` from a fresh clone with an empty build folder, on the flow of 356f3fc (runs/release_1_1.rst).
 
-The design is **not signed off**. `dose_corrector` gives SIGNOFF PASS. `tdi_slice` is SIGNOFF OPEN on one listed miss, the slew of one scan-enable net. `tdi_feeder` gives SIGNOFF FAIL: one clock pin's slew (124 ps at TT against 60 ps), three data pins' slew (up to 347 ps against 320 ps) and the figures recorded from run 13, which moved by more than 2%, were not listed when it was judged, and its levels item is open on the slice. The top's timing in both modes, its port budgets, port buffers and port skew, drop, DRC and LVS pass. Flat timing across the levels meets the insertion limit and misses the skew limit by 6 to 10 ps and hold at FF by 16.2 ps on one scan-in path. Every open item stands with its figure and cause in `signoff/pending`, and the recorded figures were renewed from run 16 (`runs/signoff.csv`). `signoff run --release`, which admits no open item, gives PASS for the corrector and FAIL for the slice and the top.
+In run 18 every level gives SIGNOFF PASS and every own check of the project passes, flat timing included: the whole `clk` domain spans 81.5 ps at SS and 87.5 ps at FF across both levels, the latest sink is 508.7 ps from the clock pin, and flat hold is met in both modes at both corners. The top's setup slack at SS is +0.2 ps, on `arr_shift_req` to its capture register, so the array's clock has almost no room to move against the feeder's (doc/integration.rst). `signoff/pending` holds no item.
 
 RTL freeze is declared at a52d2c0 (RTL and simulation models). From it on, an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run 16 unless a row says otherwise. Sign-off figures come from `signoff run` of the level, with its own extraction. The SRAM and regfile timing views are typical only, so every path through a macro, and the power and drop that rest on the macros, are estimates.
+Figures are from run 18 unless a row says otherwise. Sign-off figures come from `signoff run` of the level, with its own extraction. The SRAM and regfile timing views are typical only, so every path through a macro, and the power and drop that rest on the macros, are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | slice +8.2 ps, corrector +8.0 ps, top +0.6 ps (`arr_shift_req` to its capture register), mask outputs +8.3 ps | `signoff run` |
-| hold at SS, TT and FF, func and shift | slack >= 0 | slice +6.7 ps, corrector +0.9 ps, top +10.6 ps in func and shift | `signoff run` |
+| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | slice +6.2 ps, corrector +9.0 ps, top +0.2 ps (`arr_shift_req` to its capture register), mask outputs +25.3 ps | `signoff run` |
+| hold at SS, TT and FF, func and shift | slack >= 0 | slice +6.5 ps, corrector +1.2 ps, top +12.0 ps in func and shift | `signoff run` |
 | link clock, APB clock | 750 MHz, 100 MHz, asynchronous | met in the top's sign-off timing | `signoff run` |
 | array ports | 650 ps against the array's 450 ps insertion | met at SS and FF, every mask output buffered in the north band | `signoff run` |
 | scan shift | 100 MHz, full scan | shift mode timed by sign-off; every chain shifts in simulation on the final netlists (slice 4, corrector 2, top 22 chains) | `signoff run`, `make scan-shift` |
 | reset | no control output unknown after reset | `link_ready`, `arr_valid`, `pready`, `pslverr` known in RTL and netlist four-state runs | `make reset-xstate` |
 | throughput | one row per 32 cycles | 32.000 cycles per row | bench `test=workload` |
 | first mask after a request | within 8 cycles | 7 cycles from the pin | bench `test=workload` |
-| insertion from the top clock pin | at most 595 ps | 532.5 ps at SS | `make flat-timing` |
-| skew across the clk domain, both levels | at most 100 ps | 106.1 ps at SS, 110.4 ps at FF, SRAM pins included | `make flat-timing` |
-| flat setup and hold | slack >= 0 | setup +0.6 ps (SS), +21.2 ps (FF); hold func +25.7 ps (SS), -16.2 ps (FF, one scan-in path); shift +25.7 / +4.5 ps | `make flat-timing` |
-| hold buffers | under 10% of standard-cell area | flat 6.94%; slice 8.20%, corrector 2.35%, top 3.61% | `make hold-buffers` |
-| SLVT cells | at most 25% | slice 0.58%, corrector 0.06%, top 0.15% | `make slvt-share` |
-| utilization of the partitions | 54% | slice 54.17%, corrector 53.75% | `make partition-area` |
+| insertion from the top clock pin | at most 595 ps | 508.7 ps at SS | `make flat-timing` |
+| skew across the clk domain, both levels | at most 100 ps | 81.5 ps at SS, 87.5 ps at FF, SRAM pins included | `make flat-timing` |
+| flat setup and hold | slack >= 0 | setup +0.2 ps (SS), +21.3 ps (FF); hold func +30.0 ps (SS), +6.5 ps (FF); shift +31.0 / +6.5 ps | `make flat-timing` |
+| hold buffers | under 10% of standard-cell area | flat 7.38%; slice 8.82%, corrector 2.08%, top 3.50% | `make hold-buffers` |
+| SLVT cells | at most 25% | slice 0.59%, corrector 0.06%, top 0.12% | `make slvt-share` |
+| utilization of the partitions | 54% | slice 54.30%, corrector 53.69% | `make partition-area` |
 | channels between partitions | at most 12 um | 10.03 um at most | `make partition-area` |
 | top outline | rectangle, about 2:1 along the array | 488.16 x 260.82 um, 1.87:1 | `make partition-area` |
 | routing layers | partitions M1 to M6, top to M7, power on M8 and M9 | as required | sign-off routing |
-| static IR drop | 3% per rail (2% top, 1% partition) | slice 0.45%, corrector 0.42%, top 1.61% (VDD) and 1.66% (VSS) with every partition at its own run's power | sign-off ir |
+| static IR drop | 3% per rail (2% top, 1% partition) | slice 0.45%, corrector 0.42%, top 1.61% (VDD) and 1.65% (VSS) with every partition at its own run's power | sign-off ir |
 | DRC, LVS | no class beyond a stock block's | pass at every level | sign-off |
 | cells | about 109,000 first estimated, each level at most twice its planned size | 84,609 at first synthesis, with every unit at full function (slice 15,128, corrector 13,190, top 10,907) | `runs/synthesis.rst` |
 
@@ -47,7 +47,7 @@ Figures are from run 16 unless a row says otherwise. Sign-off figures come from 
 | `model/`, `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | SDC for each level in the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the OpenROAD scripts of every later stage |
-| `signoff/` | sign-off configuration of each level, the locked limits and the open items |
+| `signoff/` | sign-off configuration of each level, the locked limits, the bump feed points and the open items when there are any (`pending`) |
 | `scripts/` | CI driver, the project's own checks and the bump feed points |
 | `runs/` | run table, run records, layout pictures, report excerpts and `signoff.csv` |
 
