@@ -232,7 +232,7 @@ That leaves about 40.7 mW for the top's own cells and its six FIFO macros. The f
 Hand-off views
 --------------
 
-``make handoff`` collects the views of every level into ``build/handoff/`` from the final databases as they stand, and it runs no stage of the flow. It needs the levels built to GDS with their sign-off parasitics (``make signoff``) and the flat arrival report (``make flat-timing``). If any input is missing or older than the final database that it belongs to, the target names every such file, removes the manifest and fails. The top's abstract and timing models are written by OpenROAD from its final database, one corner in each session, because with several corners loaded the fast model takes the slow delays. They are written again only when an input changes. On the databases of run 16 the target wrote 35 files, the logs included, and the manifest in 76 s with 2 threads.
+``make handoff`` collects the views of every level into ``build/handoff/`` from the final databases as they stand, and it runs no stage of the flow. It needs the levels built to GDS with their sign-off parasitics (``make signoff``) and the flat arrival report (``make flat-timing``). If any input is missing or older than the final database that it belongs to, the target names every such file, removes the manifest and fails. The top's abstract and timing models are written by OpenROAD from its final database, one corner in each session, because with several corners loaded the fast model takes the slow delays. They are written again only when an input changes. On the databases of run 18 the target wrote 35 files, the logs included, and the manifest in 82 s with 2 threads.
 
 In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corrector``.
 
@@ -267,7 +267,7 @@ In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corr
      - ``manifest.txt``
      - the SHA-256 checksum of every other file, the commit of the checkout with any paths that differ from it, and the checksum of each final database
 
-The checksums can be verified with ``grep -v '^#' manifest.txt | sha256sum -c`` in the hand-off folder. The logs of the top's view sessions are kept in ``logs/``. The manifest of run 16 names commit 148e883, with two layout pictures and the recorded sign-off figures changed in the working tree. None of them is an input of a flow stage.
+The checksums can be verified with ``grep -v '^#' manifest.txt | sha256sum -c`` in the hand-off folder. The logs of the top's view sessions are kept in ``logs/``. The manifest of run 18 names commit 7d832a8 with a clean working tree.
 
 The kit's memory macros (``fakeram7_64x256``, ``fakeregfile_32x46``) have no layout, so the GDS holds them only as references to cells without content, and the chip's memories must be merged in their place. Their timing views are typical only, so every path through a macro is an estimate. The SDC files source the port-budget procedures of the sign-off installation (``/opt/signoff/sdc.tcl``), which place the link, APB and scan port delays on the register nearest the mean clock arrival, so the files cannot be read by a timer without them. The timing models are written for the ``func`` mode only and do not cover shift.
 

@@ -342,7 +342,7 @@ Floorplan
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
-Utilization counts standard cells, taps and macros over the core area, as OpenROAD reports it, and must be 54% in both partitions on the final layout. The outlines of the first pass were sized from the first synthesis with the scan swap and an allowance of 15% for the tree and repair (run record "First synthesis", section Partition outlines). At RTL freeze they were fixed at 54% of the final area of run 13, and the table gives that derivation and the final layout of release 1.0 (run 16, ``make partition-area``). Each core keeps a margin of 1.08 um to its die, and its sides are whole numbers of sites (0.054 um) and rows (0.27 um).
+Utilization counts standard cells, taps and macros over the core area, as OpenROAD reports it, and must be 54% in both partitions on the final layout. The outlines of the first pass were sized from the first synthesis with the scan swap and an allowance of 15% for the tree and repair (run record "First synthesis", section Partition outlines). At RTL freeze they were fixed at 54% of the final area of run 13, and the table gives that derivation and the final layout of release 1.1 (run 18, ``make partition-area``). Each core keeps a margin of 1.08 um to its die, and its sides are whole numbers of sites (0.054 um) and rows (0.27 um).
 
 .. list-table::
    :header-rows: 1
@@ -362,9 +362,9 @@ Utilization counts standard cells, taps and macros over the core area, as OpenRO
    * - die
      - 111.51 x 185.22 um (20,653.9 um\ :sup:`2`)
      - 197.64 x 50.76 um (10,032.2 um\ :sup:`2`)
-   * - cells, taps and macros, run 16
-     - 10,844 um\ :sup:`2` (54.17%)
-     - 5,107 um\ :sup:`2` (53.75%)
+   * - cells, taps and macros, run 18
+     - 10,869 um\ :sup:`2` (54.30%)
+     - 5,101 um\ :sup:`2` (53.69%)
 
 The slice's width holds two columns of history macros (2 x 33.25 um) and the channel of comparators between them, and its height a stack of three macros (3 x 46.8 = 140.4 um) with the band above for the mask registers. The corrector keeps the height of one macro with its halos.
 

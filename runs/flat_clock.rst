@@ -17,7 +17,7 @@ The same register set the top's clock-pin slew miss, 124 ps at TT.
 
 One buffer of the top's tree, ``clkbuf_3_2_0_clk``, drove 21 leaves over 88 um (34 to 46 fF of pins and 24 fF of wire). Its 332 registers came about 30 ps after the rest of the top at the tree stage and 40 ps after on the routed layout, 520 ps against 473 to 490 ps at SS and up to 381 ps at FF. The tree stage balanced the top's leaves to the mean of its registers, and only early leaves get delay stages, so that branch stayed late.
 
-The routed trim moved each group by whole stages of about 22 ps. It left slices 1 and 2 at 472 and 474 ps and slices 0 and 3 at 491 and 493 ps, and on the corrector's own layout it moved the SRAM taps by one stage either way between the two passes of the ECO, which ended at a lead of 56 ps against 40.
+The routed trim moved each group by whole stages of about 22 ps. In run 16 it left slices 1 and 2 at 472 and 474 ps and slices 0 and 3 at 491 and 493 ps, and the corrector's SRAM taps at a lead of 27 ps against 40. A first rebuild of the partitions in this run, with two func passes but still the whole-stage trim, moved the corrector's taps one stage later in the first pass and one stage earlier in the second, and ended at a lead of 56 ps. That rebuild was discarded.
 
 The top's three data-slew misses were nets driven by the corrector's ``coef_rdata`` pins, about 70 um long, which repair cannot buffer because their driver is inside the partition. The slice's scan-enable miss was a net that the ECO's route lengthened after repair had read it within its 10% margin.
 

@@ -415,7 +415,7 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's function
      - :doc:`release_1_1`
    * - 18
      - ``tdi_feeder``
-     - routed, GDS, sign-off TOP_VERDICT
+     - routed, GDS, sign-off PASS
      - +0.2 (sign-off)
      - 0
      - +12.0 (sign-off)

@@ -6,7 +6,7 @@ Goldeneye-TDI is the time-delay-integration pattern feeder for one 1,024-column 
 
 This is release 1.1. Its figures come from run 18, one `make signoff` from a fresh clone with an empty build folder, on the flow of 356f3fc (runs/release_1_1.rst).
 
-In run 18 every level gives SIGNOFF PASS and every own check of the project passes, flat timing included: the whole `clk` domain spans 81.5 ps at SS and 87.5 ps at FF across both levels, the latest sink is 508.7 ps from the clock pin, and flat hold is met in both modes at both corners. The top's setup slack at SS is +0.2 ps, on `arr_shift_req` to its capture register, so the array's clock has almost no room to move against the feeder's (doc/integration.rst). `signoff/pending` holds no item.
+The design is signed off. In run 18 every level gives SIGNOFF PASS and every own check of the project passes, flat timing included: the whole `clk` domain spans 81.5 ps at SS and 87.5 ps at FF across both levels, the latest sink is 508.7 ps from the clock pin, and flat hold is met in both modes at both corners. The top's setup slack at SS is +0.2 ps, on `arr_shift_req` to its capture register, so the array's clock has almost no room to move against the feeder's (doc/integration.rst). No item is open, so the project has no `signoff/pending` list.
 
 RTL freeze is declared at a52d2c0 (RTL and simulation models). From it on, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -63,4 +63,4 @@ The test command, which CI runs on every change, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on each level, `signoff run --early` on each level, the `tdi_slice` flow through global placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, and the floorplan and scan check, and closes with a line `N passed, N failed`.
 
-`make signoff` builds every level from this checkout to GDS (both partitions side by side under `make -j2`, their LEF, Liberty and clock arrival from the routed layouts, then the top), runs `signoff run` on each level (the partitions side by side, then the top) and the project's own checks (`make own-checks`), and fails unless every level gives SIGNOFF PASS and every own check passes. It runs outside CI. Run 16 ran it as `make -j2 THREADS=7 signoff` from a fresh clone: the build took 22 minutes for both partitions and 41 for the top, and sign-off about 15 minutes for the partitions and 58 for the top (runs/release_1_0.rst). `make handoff` then collects the hand-off views from the final databases (doc/integration.rst). Single stages: `make place-<level>`, `cts-<level>`, `route-<level>`, `eco-<level>`, `final-<level>`, `gds-<level>` and `views-<level>` for the partitions. Every stage writes a database under `build/<level>/` and starts again only when the content of its inputs changes.
+`make signoff` builds every level from this checkout to GDS (both partitions side by side under `make -j2`, their LEF, Liberty and clock arrival from the routed layouts, then the top), runs `signoff run` on each level (the partitions side by side, then the top) and the project's own checks (`make own-checks`), and fails unless every level gives SIGNOFF PASS and every own check passes. It runs outside CI. Run 18 ran it as `make -j2 THREADS=7 signoff` from a fresh clone: the build took 28 minutes for both partitions and 42 for the top, and sign-off about 9 minutes for the partitions and 45 for the top (runs/release_1_1.rst). `make handoff` then collects the hand-off views from the final databases (doc/integration.rst). Single stages: `make place-<level>`, `cts-<level>`, `route-<level>`, `eco-<level>`, `final-<level>`, `gds-<level>` and `views-<level>` for the partitions. Every stage writes a database under `build/<level>/` and starts again only when the content of its inputs changes.
