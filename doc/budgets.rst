@@ -164,7 +164,7 @@ The top's scan inputs keep a hold margin of 40 ps in the top's func passes (``in
 Budgets against the final layout
 --------------------------------
 
-Figures are from run 17. Sign-off figures come from the level's own ``signoff run``, clock figures from the partition's views stage (the flow's extraction, from the partition's ``clk`` pin without a driving cell) and flat figures from ``make flat-timing``.
+Figures are from run 17, whose layouts run 18 rebuilt identically from a clean checkout (release 1.1). Sign-off figures come from the level's own ``signoff run``, clock figures from the partition's views stage (the flow's extraction, from the partition's ``clk`` pin without a driving cell) and flat figures from ``make flat-timing``.
 
 .. list-table::
    :header-rows: 1
