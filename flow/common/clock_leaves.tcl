@@ -49,6 +49,40 @@ proc clock_root {net} {
     }
 }
 
+# net of the leaf, {x y net}, whose driver is nearest to a register
+proc nearest_leaf {leaves term} {
+    lassign [[$term getInst] getLocation] x y
+    set best [lindex $leaves 0 2]
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf leaf_x leaf_y leaf_net
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf_net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# clock sinks below a net, through buffers and inverters
+proc tree_sinks {net} {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend sinks {*}[tree_sinks $output]
+            }
+        } else {
+            lappend sinks [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        }
+    }
+    return $sinks
+}
+
 # A register that the tree builder left alone on a branch far from every
 # leaf is clocked through the wire repeaters that the builder then put on
 # that branch. On the top, one register sat 160 um from its driver, with
@@ -93,19 +127,8 @@ proc move_far_registers {reach_um} {
     foreach item $far {
         lassign $item term root net
         if {![dict exists $leaves $root]} continue
-        lassign [[$term getInst] getLocation] x y
-        set best ""
-        set best_distance 1e18
-        foreach leaf [dict get $leaves $root] {
-            lassign $leaf leaf_x leaf_y leaf_net
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $leaf_net
-                set best_distance $distance
-            }
-        }
         $term disconnect
-        $term connect $best
+        $term connect [nearest_leaf [dict get $leaves $root] $term]
         incr moved
 
         # repeaters left without a load
@@ -150,17 +173,7 @@ proc repair_clock_leaves {} {
             }
             if {![llength $leaves]} continue
             foreach term $registers {
-                lassign [[$term getInst] getLocation] x y
-                set best [lindex $leaves 0 2]
-                set best_distance 1e18
-                foreach leaf $leaves {
-                    lassign $leaf leaf_x leaf_y leaf_net
-                    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-                    if {$distance < $best_distance} {
-                        set best $leaf_net
-                        set best_distance $distance
-                    }
-                }
+                set best [nearest_leaf $leaves $term]
                 $term disconnect
                 $term connect $best
                 incr moved

@@ -211,24 +211,6 @@ proc place_next_to_driver {buffer net} {
     }
 }
 
-# clock sinks below a net, through buffers and inverters
-proc tree_sinks {net} {
-    set sinks {}
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        set inst [$term getInst]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend sinks {*}[tree_sinks $output]
-            }
-        } else {
-            lappend sinks [get_pins [$inst getName]/[[$term getMTerm] getName]]
-        }
-    }
-    return $sinks
-}
-
 # Delay stages in front of clock drivers whose sinks are early, one stage
 # a round for every such driver, until each is within the tolerance. An
 # item is a driver, its clock input and output pins, and its target.
@@ -406,7 +388,8 @@ foreach memory_pin $memory_pins {
 # capture registers of ports timed against the clock pin
 # Such a register stands beside its pin, away from the tree, and sign-off
 # holds it to the mean arrival of the other port registers. It hangs on a
-# tap buffer of its own, aimed at the mean of the registers.
+# tap buffer of its own, aimed at the mean of the registers less the
+# level's capture lead.
 set capture_cells {}
 foreach pattern $pin_timed_ports {
     foreach port [get_ports -quiet $pattern] {
@@ -428,7 +411,7 @@ foreach name [dict keys $capture_cells] {
         if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         lappend register_arrivals [arrival $pin]
     }
-    set target [mean $register_arrivals]
+    set target [expr {[mean $register_arrivals] - $capture_tap_lead}]
     set inst [sta::sta_to_db_inst [get_cells $name]]
     set term [$inst findITerm [get_property $clock_pin lib_pin_name]]
     lassign [$inst getLocation] x y
