@@ -146,8 +146,8 @@ CTS_INPUTS = build/$(1)/3_place.odb constraints/$(1).func.sdc flow/$(1)/settings
 ROUTE_INPUTS = build/$(1)/4_cts.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
     flow/common/open.tcl flow/common/route.tcl
 ECO_INPUTS = build/$(1)/5_route.odb constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
-    flow/common/open.tcl flow/common/extract.tcl flow/common/eco_hold.tcl flow/common/eco.sh \
-    flow/common/clock_trim.tcl flow/common/partition_feeds.tcl flow/common/partition_outputs.tcl
+    flow/common/open.tcl flow/common/extract.tcl flow/common/eco_hold.tcl flow/common/eco.sh flow/common/eco_critical.tcl \
+    flow/common/clock_trim.tcl flow/common/clock_leaves.tcl flow/common/partition_feeds.tcl flow/common/partition_outputs.tcl
 FINISH_INPUTS = build/$(1)/5_eco.odb flow/$(1)/settings.tcl flow/common/partition_settings.tcl flow/common/open.tcl flow/common/finish.tcl
 GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
     $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds

@@ -7,8 +7,8 @@ set databases [dict create \
     tdi_slice [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "build/tdi_slice/6_final.odb"}] \
     dose_corrector [expr {[info exists ::env(CORRECTOR_DB)] ? $::env(CORRECTOR_DB) : "build/dose_corrector/6_final.odb"}] \
     tdi_feeder [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/tdi_feeder/6_final.odb"}]]
-set causes {sram scan port other}
-set cause_names {sram "SRAM inputs" scan "scan shift" port "partition ports" other other}
+set causes {sram scan port shift other}
+set cause_names {sram "SRAM inputs" scan "scan shift" port "partition ports" shift "shift mode on functional inputs" other other}
 set failures 0
 set figures {}
 file mkdir build/checks
@@ -36,8 +36,9 @@ proc is_repeater {master} {
     return [regexp {^(BUF|HB|INV)} [$master getName]]
 }
 
+# The ECO's shift pass renames its cells shift_*.
 proc is_hold_buffer {inst} {
-    set name [lindex [split [$inst getName] /] end]
+    regsub {^shift_} [lindex [split [$inst getName] /] end] "" name
     foreach prefix $::prefixes {
         if {[string match $prefix* $name]} {
             return 1
@@ -82,6 +83,8 @@ proc cause {buffer} {
                 lappend queue [output_net [$term getInst]]
             } elseif {[$master isBlock] && [string match fake* [$master getName]]} {
                 lappend loads [list sram [$master getName]]
+            } elseif {[$master isBlock] && [string match scan_in* [[$term getMTerm] getName]]} {
+                lappend loads [list scan [$master getName]]
             } elseif {[$master isBlock]} {
                 lappend loads [list port [$master getName]]
             } elseif {[string match SDF* [$master getName]] && [[$term getMTerm] getName] eq "SI"} {
@@ -111,10 +114,16 @@ proc cause {buffer} {
         if {![is_repeater $driver]} break
     }
 
-    foreach kind {sram scan port} {
+    foreach kind {sram scan} {
         if {[lsearch -index 0 $loads $kind] >= 0} {
             return $kind
         }
+    }
+    if {[string match shift_* [lindex [split [$buffer getName] /] end]]} {
+        return shift
+    }
+    if {[lsearch -index 0 $loads port] >= 0} {
+        return port
     }
     return $source
 }

@@ -11,10 +11,16 @@ logs=build/$LEVEL/logs
 eco_pass() {
     local mode=$1 stage_in=$2 stage_out=$3 sdc=$4
     STAGE=$stage_in openroad -no_init -exit flow/common/extract.tcl > $logs/extract_$stage_in.log 2>&1 || return 1
+    local critical=build/$LEVEL/$stage_out.critical.txt
+    rm -f $critical
+    if [ $mode != func ]; then
+        CORNER=both STAGE_IN=$stage_in SDC_FILE=$SDC_FILE CRITICAL_FILE=$critical \
+            openroad -no_init -exit flow/common/eco_critical.tcl > $logs/critical_$stage_out.log 2>&1 || return 1
+    fi
     local extra_pins="" attempt
     for attempt in 1 2 3 4 5 6; do
         if CORNER=both MODE=$mode STAGE_IN=$stage_in STAGE_OUT=$stage_out SDC_FILE=$sdc \
-            ECO_EXTRA_PINS="$extra_pins" openroad -no_init -exit flow/common/eco_hold.tcl \
+            ECO_EXTRA_PINS="$extra_pins" CRITICAL_FILE=$critical openroad -no_init -exit flow/common/eco_hold.tcl \
             > $logs/eco_$stage_out.log 2>&1; then
             return 0
         fi

@@ -43,9 +43,12 @@ if {$mode eq "func"} {
     source flow/common/clock_trim.tcl
     set changed 0
     if {[info exists feed_buffer]} {
+        incr changed [trim_top_feed $balanced_clock $clock_stage_delay]
+    }
+    incr changed [trim_taps $balanced_clock $sram_tap_lead $capture_tap_lead $clock_stage_delay]
+    if {[info exists feed_buffer]} {
         incr changed [trim_partition_feeds $balanced_clock $clock_stage_delay]
     }
-    incr changed [trim_taps $balanced_clock $sram_tap_lead $clock_stage_delay]
     if {$changed} {
         detailed_placement
         read_sdc $::env(SDC_FILE)
@@ -69,8 +72,31 @@ if {$mode eq "func"} {
     }
 }
 
+# endpoints that func setup cannot spare, left out of another mode's repair
+set critical_pins {}
+if {[file exists $::env(CRITICAL_FILE)]} {
+    set file [open $::env(CRITICAL_FILE)]
+    foreach line [split [string trim [read $file]] \n] {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields]} {
+            lappend critical_pins [lindex $fields 0]
+        }
+    }
+    close $file
+} elseif {$mode ne "func"} {
+    error "eco: no list of func-critical endpoints for the $mode pass"
+}
+if {[llength $critical_pins]} {
+    set_false_path -hold -to [get_pins $critical_pins]
+}
+puts "eco: [llength $critical_pins] endpoints under the func setup margin left alone"
+
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set cells_before [llength [$block getInsts]]
+set names_before [dict create]
+foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+}
+set cells_before [dict size $names_before]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by hold repair"
 
@@ -158,6 +184,19 @@ foreach pin $endpoints {
     }
 }
 puts "eco: $delay_cells delay cells in front of single endpoints"
+
+# Cells of a pass in another mode than func keep its name, so that the
+# hold-buffer count can tell them apart.
+if {$mode ne "func"} {
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $names_before [$inst getName]]} {
+            $inst rename ${mode}_[$inst getName]
+            incr added
+        }
+    }
+    puts "eco: $added cells of the $mode pass renamed ${mode}_*"
+}
 detailed_placement
 check_placement -verbose
 global_connect

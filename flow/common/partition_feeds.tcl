@@ -7,8 +7,10 @@
 
 # mean clock arrival of a partition's registers from its clock pin, which
 # the partition's views stage measures on its routed layout
-proc view_insertion {master} {
-    set view [expr {$::corner eq "both" ? "slow" : $::corner}]
+proc view_insertion {master {view ""}} {
+    if {$view eq ""} {
+        set view [expr {$::corner eq "both" ? "slow" : $::corner}]
+    }
     set path build/$master/${master}_${view}_clock.txt
     if {![file exists $path]} {
         error "no clock arrival file $path for $master"

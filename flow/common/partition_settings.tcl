@@ -29,6 +29,10 @@ set tap_tolerance 8
 # lead leaves few of them short.
 set sram_tap_lead 40
 
+# lead of the capture registers of ports timed against the clock pin, in
+# ps at the slow corner; the top sets its own
+set capture_tap_lead 0
+
 # The registers of this clock are balanced after the tree is built, with
 # delay stages of this buffer in front of early leaves, gates and taps,
 # and lagging gates fed from earlier taps.
