@@ -180,9 +180,9 @@ Each reset is asserted asynchronously and released synchronously to its own cloc
 Port behaviour during and after a reset:
 
 * ``link_ready`` falls within 10 ns of ``link_rst_n`` or ``rst_n`` falling, because each reset reaches its logic through synchronizers. It stays 0 until the row FIFO has been emptied after the later of the two releases, and rises within 40 ``link_clk`` cycles of the last release.
-* ``pready`` falls within 3 ``pclk`` cycles of ``presetn`` falling and stays 0 until the synchronized release, at most 5 ``pclk`` cycles after ``presetn`` rises.
+* ``pready`` falls within 3 ``pclk`` cycles of ``presetn`` falling. After ``presetn`` rises it stays 0 through the fourth ``pclk`` edge, and a transfer started after the fifth edge is handled as usual.
 * While the core is in reset, and until the APB side has seen its release (at most 4 ``pclk`` cycles after ``rst_n`` rises), every access to a core-side register completes with ``pslverr`` = 1, changes nothing and reads 0. Accesses to ``RESET_FLAGS`` complete normally.
-* ``arr_valid`` is 0 from the first ``clk`` edge at which the core reset is seen (at most 4 cycles after ``rst_n`` falls) until the first step after the release. A request that arrives during a core reset is ignored.
+* ``arr_valid`` is 0 from the first ``clk`` edge at which the core reset is seen (at most 4 cycles after ``rst_n`` falls) until the first step after the release. A request that arrives during a core reset is ignored, and so is one sampled at any of the first three ``clk`` edges after ``rst_n`` rises. A request sampled at the fourth edge may start a step or be ignored, and one sampled at the fifth edge or later is handled as usual.
 
 Data link
 ---------

@@ -178,7 +178,7 @@ A domain learns of another domain's reset only through a ``sync_2ff`` or a hands
    * - ``presetn``
      - ``clk``: the synchronized APB reset through a ``sync_2ff``, which resets the bridge's core side.
 
-**Reset timing.** A level that changes is at the output of a ``sync_2ff`` after the second edge of the receiving clock, or after the third if the first stage resolves to the old value. Through a ``reset_sync``, a reset takes effect in functional flops at the third edge after its pin falls (two plain flops, then the synchronous reset). It is released at the fourth edge after its pin rises (two synchronizer flops and two plain flops), or at the fifth if the first flop resolves late. Note that a port register therefore follows a reset up to three edges of its clock after the pin falls.
+**Reset timing.** A level that changes is at the output of a ``sync_2ff`` after the second edge of the receiving clock, or after the third if the first stage resolves to the old value. Through a ``reset_sync``, a reset takes effect in functional flops at the third edge after its pin falls (two plain flops, then the synchronous reset). Note that a port register therefore follows a reset up to three edges of its clock after the pin falls. On release the synchronized reset rises at the fourth edge after the pin rises (two synchronizer flops and two plain flops), or at the fifth if the first flop resolves late, and a flop that uses it leaves reset at the following edge. The edges at which the ports follow a release are given in the interface specification, section Resets.
 
 **Minimum length.** The interface specification requires every reset to be held low for at least 80 ns. A reset must be seen in every domain that reacts to it, and every handshake between two domains must have come to rest before either side leaves reset, so that neither side starts from a half-finished transfer. The longest chain is that of the core reset and the APB side of the bridge, with T the time that ``rst_n`` is held low:
 
@@ -196,7 +196,7 @@ A domain learns of another domain's reset only through a ``sync_2ff`` or a hands
    * - core side sees the withdrawal through its ``sync_2ff`` (three ``clk`` edges)
      - 42 + 3 = 45 ns
 
-The core side of the bridge is released at the fourth ``clk`` edge after ``rst_n`` rises, no sooner than T + 3 ns, and it must not be released while the old request is still high. Hence T + 3 >= 45, or T >= 42 ns, a little over four ``pclk`` periods.
+The core side of the bridge is released when its synchronized reset rises, at the fourth ``clk`` edge after ``rst_n`` rises at the earliest (Reset timing) and so no sooner than T + 3 ns, and it must not be released while the old request is still high. Hence T + 3 >= 45, or T >= 42 ns, a little over four ``pclk`` periods.
 
 The other chains are shorter. An APB reset clears the APB side's request at the third ``pclk`` edge (30 ns), and the core side sees that within 33 ns, while the core side stays in reset until the APB side's own release has crossed, more than T + 30 ns after ``presetn`` falls. The link reset's emptying handshake and the core reset's stop of the FIFO write side both run to the end after the release, with ``link_ready`` low, so they set no minimum length. The 80 ns of the interface specification, eight ``pclk`` periods, leaves 38 ns over the longest chain.
 
@@ -582,11 +582,11 @@ The specification and a reference model come before the RTL. The model computes,
    * - ``test=link_reset``
      - a link reset alone in the middle of a row, with a cut row followed by a good row, and with an empty FIFO while the gearbox waits for a row's last word
    * - ``test=apb_reset``
-     - an APB reset alone during a transfer, and an access in the first cycle after it. After a reset of 80 ns, an access is presented at once, and ``pready`` must stay 0 until the fifth ``pclk`` edge after ``presetn`` rises.
+     - an APB reset alone during a transfer, and an access in the first cycle after it. After a reset of 80 ns, an access is presented at once, and ``pready`` must stay 0 through the fourth ``pclk`` edge after ``presetn`` rises.
    * - ``test=resets``
      - all three resets together at 80 ns from a random point of a stripe, and again longer, then each reset alone at 80 ns from a random point of a stripe. Seed 1 adds the APB and the core reset at 80 ns in each ``pclk`` cycle of a bridge transfer, and seed 2 the core and the link reset at 80 ns in each of the eight ``clk`` cycles after a word crosses the link.
 
-Every run starts with all three resets held low together for 80 ns from the simulator's start state, which in the gate-level runs of sign-off is random or all ones. The earliest release in ``test=core_reset`` and ``test=apb_reset`` follows from Reset timing, since a functional flop leaves reset no sooner than the fifth edge of its clock after the pin rises.
+Every run starts with all three resets held low together for 80 ns from the simulator's start state, which in the gate-level runs of sign-off is random or all ones. The edges that ``test=core_reset`` and ``test=apb_reset`` check after a release are those of the interface specification, section Resets. A request sampled at the fourth ``clk`` edge is not checked, because it may start a step or be ignored.
 
 The goals ``bench_cycles_per_row`` (at most 32.0) and ``bench_mask_latency_cycles`` (at most 8) are read from the workload's figures.
 
