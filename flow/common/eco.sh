@@ -2,9 +2,10 @@
 # Usage: LEVEL=... SDC_FILE=... THREADS=... [ECO_MODES="func shift"] flow/common/eco.sh
 # Hold repair on the routed level in each mode in turn, each on the
 # parasitics extracted from the layout before it.
-# The ECO's detailed route can stop with DRT-1231 on a pin whose net was
-# not touched, once a hold cell stands next to it. The net named in the
-# error loses its wires as well, and the pass starts again.
+# eco_hold.tcl clears the nets whose wires are cut on their own pins, on
+# which the detailed route stopped with DRT-1231. Should a pass still stop
+# with DRT-1231, the net named in the error loses its wires as well, the
+# pass starts again, and eco_attempts.log records it.
 set -o pipefail
 logs=build/$LEVEL/logs
 
@@ -30,6 +31,7 @@ eco_pass() {
             return 1
         fi
         echo "eco: $mode attempt $attempt stopped on $pin" >> $logs/eco_attempts.log
+        mv $logs/eco_$stage_out.log $logs/eco_${stage_out}_attempt_$attempt.log
         extra_pins="$extra_pins $pin"
     done
     echo "eco: no clean route of the $mode pass after $attempt attempts" >&2

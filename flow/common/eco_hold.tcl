@@ -227,6 +227,66 @@ foreach pin_name [regexp -all -inline {\S+} $extra_pins] {
         incr touched
     }
 }
+
+# The router cuts a wire at each worker's edge, and the database keeps the
+# cut as two collinear pieces. Where a cut lies on the net's own M2 pin
+# shape, a few nm past the access point, the router reads the pin as wired
+# at the cut, and a later worker whose edge falls there finds the pin with
+# no access point inside its box (DRT-1231). Such nets lose their wires
+# and are routed again.
+set cut_nets 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    set ends [dict create]
+    set vias [dict create]
+    set previous {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+            $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+            set previous {}
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $previous]} {
+                set direction [expr {[lindex $previous 0] == [lindex $point 0] ? "vertical" : "horizontal"}]
+                dict lappend ends [list $layer {*}$previous] $direction
+                dict lappend ends [list $layer {*}$point] $direction
+            }
+            set previous $point
+        } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+            set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            set bottom [[$via getBottomLayer] getName]
+            set top [[$via getTopLayer] getName]
+            dict set vias [list $bottom {*}$previous] 1
+            dict set vias [list $top {*}$previous] 1
+            set layer [expr {$layer eq $bottom ? $top : $bottom}]
+        }
+    }
+    set cut 0
+    dict for {end directions} $ends {
+        if {[dict exists $vias $end]} continue
+        if {[llength [lsearch -all $directions horizontal]] < 2 && [llength [lsearch -all $directions vertical]] < 2} continue
+        lassign $end layer x y
+        foreach term [$net getITerms] {
+            foreach shape [$term getGeometries] {
+                lassign $shape shape_layer rect
+                if {[$shape_layer getName] eq $layer && [$rect xMin] <= $x && $x <= [$rect xMax]
+                    && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+                    puts "eco: [$net getName] cut at ($x, $y) on $layer over [[$term getInst] getName]/[[$term getMTerm] getName]"
+                    set cut 1
+                }
+            }
+        }
+    }
+    if {$cut} {
+        odb::dbWire_destroy [$net getWire]
+        incr cut_nets
+        incr touched
+    }
+}
+puts "eco: $cut_nets nets cut on their own pins"
 puts "eco: $touched nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_$::env(STAGE_OUT).rpt
 detailed_route -output_drc $build/reports/route_$::env(STAGE_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
