@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = build/$(1)/1_synth.v constraints/$(1).func.sdc \
     flow/common/scan_swap.tcl flow/common/pdn_partition.tcl \
     $(wildcard flow/$(1)/*.tcl)
 GPL_INPUTS = build/$(1)/2_floorplan.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
-    flow/common/open.tcl flow/common/global_place.tcl flow/common/scan_stitch.tcl
+    flow/common/open.tcl flow/common/global_place.tcl flow/common/spare_cells.tcl flow/common/scan_stitch.tcl
 PLACE_INPUTS = build/$(1)/3_gpl.odb constraints/$(1).func.sdc flow/$(1)/settings.tcl flow/common/partition_settings.tcl \
     flow/common/open.tcl flow/common/place.tcl \
     flow/common/report.tcl

@@ -8,6 +8,9 @@ model_insertion $expected_insertion
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $cell_padding -pad_right $cell_padding
 
+# spare groups, fixed before stitching and repair
+source flow/common/spare_cells.tcl
+
 source flow/common/scan_stitch.tcl
 
 # supplies of the cells that placement and stitching added

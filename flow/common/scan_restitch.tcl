@@ -87,7 +87,7 @@ proc remove_unloaded_buffers {} {
     while {$found} {
         set found 0
         foreach inst [[ord::get_db_block] getInsts] {
-            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
             set input [[$inst findITerm A] getNet]
@@ -106,11 +106,11 @@ proc remove_unloaded_buffers {} {
 proc restitch_chains {} {
     set block [ord::get_db_block]
 
-    # chains as they stand
+    # chains as they stand, spares aside
     set successor [dict create]
     set heads {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         lassign [shift_driver [$inst findITerm SI]] kind source
         if {$kind eq "port"} {
             lappend heads [list $inst [[$inst findITerm SI] getNet]]

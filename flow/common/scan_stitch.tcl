@@ -117,10 +117,10 @@ proc connect_scan_out {name net} {
     }
 }
 
-# scan flops by clock domain
+# scan flops by clock domain, spares aside
 set domains [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [clock_source [$inst findITerm CLK]]
     if {$clock eq ""} {
         error "cannot trace the clock of [$inst getName]"

@@ -43,3 +43,8 @@ set macro_libs [dict create \
 
 # tree, repair, routing and fill
 source flow/common/partition_settings.tcl
+
+# spare cells
+set spare_groups 18
+set spare_clock clk
+set spare_north_band 0

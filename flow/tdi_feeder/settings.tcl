@@ -103,3 +103,8 @@ set clock_target_percentile 90
 set input_hold_ports {scan_in*}
 set input_hold_margin 40
 set input_hold_cell HB4xp67_ASAP7_75t_L
+
+# spare cells, clear of the port band
+set spare_groups 17
+set spare_clock clk
+set spare_north_band $port_band
