@@ -467,9 +467,25 @@ item scan_chains {
             lappend faults "chain $index ends on the synchronizer stage $last"
         }
     }
+    # spares stay off the chains, every input on a tie cell
     set loose 0
+    set spares 0
     dict for {inst seen} $flops {
-        if {!$seen} { incr loose }
+        if {![string match spare_* [$inst getName]]} {
+            if {!$seen} { incr loose }
+            continue
+        }
+        if {$seen} {
+            lappend faults "[$inst getName] is a spare on a chain"
+            continue
+        }
+        foreach pin {D SI SE} {
+            set driver [driver_of [[$inst findITerm $pin] getNet]]
+            if {![string match *dbITerm* $driver] || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                lappend faults "[$inst getName] is a spare with $pin off its tie"
+            }
+        }
+        incr spares
     }
     if {$loose} {
         lappend faults "$loose scan flops on no chain"
@@ -487,7 +503,7 @@ item scan_chains {
         lappend faults "settings give {$stated}"
     }
     report_item scan_chains [expr {![llength $faults]}] \
-        "own chains {$own}, $chains in all, [dict size $flops] scan flops [join [lrange $faults 0 2] {; }]"
+        "own chains {$own}, $chains in all, [expr {[dict size $flops] - $spares}] scan flops and $spares spares [join [lrange $faults 0 2] {; }]"
 }
 
 # routing layers

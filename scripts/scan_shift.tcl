@@ -212,14 +212,50 @@ foreach index $chain_indices {
     lappend chains [list $index $length [expr {$inversions % 2}] $clock]
 }
 
+# A spare flop (spare_*) stays off the chains with D, SI and SE on tie
+# cells, so that its name cannot hide a functional flop left unchained.
+proc tied {inst} {
+    foreach pin {D SI SE} {
+        set driver ""
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [[[$term getInst] getMaster] getName]
+                }
+            }
+        }
+        if {![string match TIE* $driver]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set unchained {}
+set spares 0
+set spare_faults {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
-        lappend unchained [$inst getName]
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[string match spare_* [lindex [split $name /] end]]} {
+        if {[dict exists $chained $name]} {
+            lappend spare_faults "$name on chain [dict get $chained $name]"
+        } elseif {![tied $inst]} {
+            lappend spare_faults "$name has an input off its tie"
+        } else {
+            incr spares
+        }
+        continue
+    }
+    if {![dict exists $chained $name]} {
+        lappend unchained $name
     }
 }
 report_item [expr {[llength $unchained] == 0}] "scan flops on chains" \
     "[dict size $chained] on [llength $chain_indices] chains, [llength $unchained] left out [lrange $unchained 0 2]"
+report_item [expr {[llength $spare_faults] == 0}] "spare flops" \
+    "$spares off the chains with inputs tied, [llength $spare_faults] faults [lrange $spare_faults 0 2]"
 if {![llength $chains]} {
     lappend figures "scan_shift_failed_chains_$level  $broken_chains of [llength $chain_indices]"
     finish

@@ -26,9 +26,10 @@ foreach name {{mask_bits[4]} {mask_bits[5]}} shape [lreverse $shapes] {
     $pin setPlacementStatus FIRM
 }
 
-# open one scan chain in the middle
+# open one scan chain in the middle, on a flop that is no spare
 foreach inst [$block getInsts] {
-    if {[regexp {^SDF} [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+    if {[regexp {^SDF} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+        [[$inst findITerm SI] getNet] ne "NULL"} {
         [$inst findITerm SI] disconnect
         break
     }
