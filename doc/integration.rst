@@ -271,6 +271,82 @@ The checksums can be verified with ``grep -v '^#' manifest.txt | sha256sum -c`` 
 
 The kit's memory macros (``fakeram7_64x256``, ``fakeregfile_32x46``) have no layout, so the GDS holds them only as references to cells without content, and the chip's memories must be merged in their place. Their timing views are typical only, so every path through a macro is an estimate. The SDC files source the port-budget procedures of the sign-off installation (``/opt/signoff/sdc.tcl``), which place the link, APB and scan port delays on the register nearest the mean clock arrival, so the files cannot be read by a timer without them. The timing models are written for the ``func`` mode only and do not cover shift.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells, so that a later logic change can be made in the metal layers alone. A group is ten LVT cells side by side in one row, with every input on the group's own tie cell and every output open. The groups are created right after global placement by ``flow/common/spare_cells.tcl`` and fixed there (placement status ``FIRM``), so legalization, repair and the tree builder never move them. Their centres are spread evenly over the level's free rows by k-means over sample points, which keeps them out of the macro and partition halos, where the rows are cut. At the top they also stay out of the port band along the north edge. Group ``G`` is numbered from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Use
+   * - ``spare_G_inv_0``, ``spare_G_inv_1``
+     - ``INVx1_ASAP7_75t_L``
+     - inverters
+   * - ``spare_G_buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - buffer
+   * - ``spare_G_nand2``, ``spare_G_nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - two-input gates
+   * - ``spare_G_aoi21``, ``spare_G_oai21``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - complex gates
+   * - ``spare_G_ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 2:1 mux, with one of the inverters on its select, because the kit has no mux cell
+   * - ``spare_G_flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - scan flop, clocked by ``clk``
+   * - ``spare_G_tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - drives ``spare_G_low``, which holds every other input of the group
+
+A group covers 1.108 um2 and 4.10 um of row, plus twice the level's cell padding between its cells (one site each side in the slice).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um2)
+     - Share of standard-cell area
+     - Utilization added
+   * - ``tdi_slice``
+     - 18
+     - 180
+     - 19.9
+     - 0.66%
+     - 0.10 point
+   * - ``dose_corrector``
+     - 18
+     - 180
+     - 19.9
+     - 1.01%
+     - 0.21 point
+   * - ``tdi_feeder``
+     - 17
+     - 170
+     - 18.8
+     - 1.02%
+     - not judged
+
+The share is taken over the standard cells of the final layouts of release 1.1, without taps and macros (3,030.1 um2 in the slice, 1,964.8 um2 in the corrector and 1,835.9 um2 at the top). The corrector and the top carry about 1%. The slice's final layout stood at 54.30% against the upper bound of 54.5% of the utilization check, and 1% (27 groups, 0.15 point) would have left 0.05 point for the hold repair of a new build. The slice therefore carries two thirds of that, 18 groups of the full mix, which leaves 0.10 point. Its groups lie in the channel between the two SRAM columns, in the open corner south of planes 3 and 4 and in the rows under the mask pins. The corrector's groups stand in three rows of six between its SRAMs. At the top they lie in the band of logic west and east of the corrector, under it and between it and the slices, and two stand in the channels between slices. The global placement log of each level lists every group's position.
+
+Only the flops are left without ``dont_touch``, because a ``dont_touch`` sink stops the tree builder (ODB-0370). The other cells and the tie nets are ``dont_touch``, so repair neither sizes, buffers nor removes them. A flop's clock pin is on ``clk``, so the tree builder hangs it on a leaf like any other register. Its ``D``, ``SI`` and ``SE`` are tied low, so it launches and captures nothing. A flop with a tied clock pin would be reported as an unclocked register by ``check_setup``, which the flow's checks and sign-off's ``constrained`` check both run. Scan stitching at global placement and the relinking after the tree skip every ``spare_*`` flop. ``scripts/scan_shift.tcl`` and the chain item of ``scripts/check_floorplan.tcl`` count them as spares, and fail a ``spare_*`` flop that is on a chain or has an input off its tie. The hold-buffer, SLVT and utilization checks count the spares as the ordinary LVT cells that they are.
+
+The spares need no ``[[allow]]`` entry in sign-off. Its structure and equivalence checks passed on placed databases that hold them, and an entry that names them fails as matching no finding.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change is a script on the level's final database. It finds the cells by name, for example every instance that matches ``spare_*_nand2``, and takes the group nearest the logic it changes. For each cell that it uses, the script clears ``dont_touch`` on the instance and on ``spare_G_low`` (``setDoNotTouch 0``), because OpenROAD refuses to connect or disconnect a pin of either (ODB-0369 to ODB-0373). Each input that the change needs is disconnected from ``spare_G_low`` and connected to its new net, and the output is connected to its load. Inputs that the change leaves unused stay on the tie. A cell that is put to use is renamed out of ``spare_*`` (``$inst rename``), because the scan checks hold every ``spare_*`` flop to its tie. A flop that is put to use must also join a chain of its clock domain through ``SI`` and ``SE``, or the scan checks fail it as an unchained flop. Its clock pin is already on a leaf of ``clk``, and at the top a flop for ``link_clk`` or ``pclk`` logic is moved to a leaf of that tree.
+
+Only the nets whose pins changed are routed again. Their wires are removed (``odb::dbWire_destroy``) and they are routed with ``global_route -start_incremental`` and ``-end_incremental`` and then ``detailed_route``. The cells and their places do not change, so only the wiring on the routing layers and their vias differs, which sign-off's ``frozen`` check confirms with ``base_layers`` kept. Signals in a partition route on M2 to M6, and at the top on M2 to M7. A change inside a partition must stay on those layers, because M7 and above belong to the top, and it is made once in the partition's layout, which all four slices share. The supply straps occupy M5 and M6 in the partitions and M8 and M9 at the top. How many tracks are free around each group is known only from a routed layout with the spares, which has not yet been built.
+
 Open items
 ----------
 
