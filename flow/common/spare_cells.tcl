@@ -150,6 +150,7 @@ if {$clock_net eq "NULL"} {
     error "spare flops: no net on $spare_clock"
 }
 set centers [lsort -integer -index 1 [lsort -integer -index 0 $centers]]
+set held {}
 set group 0
 foreach center $centers {
     set slot [spare_slot {*}$center]
@@ -160,7 +161,8 @@ foreach center $centers {
     lassign $row row_name y0 y1 x0 x1 orient
     dict lappend taken $row_name [list $x [expr {$x + $group_width}]]
 
-    set tie_net [odb::dbNet_create $block spare_${group}_tie]
+    set tie_net [odb::dbNet_create $block spare_${group}_low]
+    lappend held $tie_net
     set cursor [expr {$x + $gap}]
     foreach {kind master_name} $spare_mix {
         set master [[ord::get_db] findMaster $master_name]
@@ -176,16 +178,21 @@ foreach center $centers {
                 $term connect $tie_net
             }
         }
-        # A dont_touch sink stops the tree builder (ODB-0370), so the flop
-        # is held by its placement status alone.
         if {$kind ne "flop"} {
-            $inst setDoNotTouch 1
+            lappend held $inst
         }
     }
-    $tie_net setDoNotTouch 1
     puts [format "spares: group %d at (%.2f, %.2f) um in %s" $group \
         [expr {double($x) / $dbu}] [expr {double($y0) / $dbu}] $row_name]
     incr group
+}
+
+# Supplies go on before dont_touch, which global_connect respects. A
+# dont_touch sink stops the tree builder (ODB-0370), so the flops are held
+# by their placement status alone.
+global_connect
+foreach object $held {
+    $object setDoNotTouch 1
 }
 
 set cell_area 0.0
