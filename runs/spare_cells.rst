@@ -135,12 +135,14 @@ Checks
      - 10 items, 0 failed, ``1697 scan flops and 18 spares``
    * - ``scripts/scan_shift.tcl`` on ``3_place.v`` of the slice and the corrector
      - PASS, ``18 off the chains with inputs tied``, every chain shifted
+   * - ``scripts/scan_shift.tcl`` at the top, on the ``3_place.v`` of all three levels
+     - PASS, ``21717 on 22 chains, 0 left out`` and ``107 off the chains with inputs tied`` (17 at the top, 18 in each partition copy), 1,226 shifts in 365 s
    * - ``signoff run ... --early`` on each level's ``3_place.odb``
      - SIGNOFF PARTIAL, placement, exceptions, constrained and sdc passed
-   * - ``signoff run ... --only structure`` on the corrector's ``3_place.odb`` and the slice's ``4_cts.odb`` (``-D odb=``)
-     - PASS, 6 of 6 items
+   * - ``signoff run ... --only structure`` on the corrector's and the top's ``3_place.odb`` and the slice's ``4_cts.odb`` (``-D odb=``)
+     - PASS, 6 of 6 items in the partitions and 7 of 7 at the top
    * - ``signoff run ... --only equiv`` on the same databases
-     - PASS, 16 s and 24 s
+     - PASS, in 16 s, 17 s and 24 s
    * - ``make hold-buffers slvt-share STAGE=3_place``
      - PASS (no hold buffers before the tree, 0.04% SLVT in the slice)
    * - ``make partition-area STAGE=3_place``
@@ -154,3 +156,5 @@ The new rule of the scan checks was seen to fail on ``tests/cases/scan_spare_on_
     FAIL  scan_chains                  own chains {clk 4}, 4 in all, 4503 scan flops and 17 spares spare_0_flop is a spare on a chain
 
 The chain itself still shifted, so the spare rule alone failed the simulation check.
+
+``make ci`` passed all 16 of its steps in 807 s, and ``make ci-flow THREADS=4`` and ``make check-cases`` gave the same results after the last commit. The top's equivalence check holds the partitions as macros, so the spares inside them were compared only in each partition's own run.
