@@ -274,7 +274,7 @@ The kit's memory macros (``fakeram7_64x256``, ``fakeregfile_32x46``) have no lay
 Spare cells
 -----------
 
-Every level carries groups of spare cells, so that a later logic change can be made in the metal layers alone. A group is ten LVT cells side by side in one row, with every input on the group's own tie cell and every output open. The groups are created right after global placement by ``flow/common/spare_cells.tcl`` and fixed there (placement status ``FIRM``), so legalization, repair and the tree builder never move them. Their centres are spread evenly over the level's free rows by k-means over sample points, which keeps them out of the macro and partition halos, where the rows are cut. At the top they also stay out of the port band along the north edge. Group ``G`` is numbered from south to north.
+Every level carries groups of spare cells, so that a later logic change can be made in the metal layers alone. A group is ten LVT cells side by side in one row, with every input on the group's own tie cell and every output open. The groups are created right after global placement by ``flow/common/spare_cells.tcl`` and fixed there (placement status ``FIRM``), so legalization, repair and the tree builder never move them. Their centres are spread evenly over the level's free rows by k-means over sample points, which keeps them out of the macro and partition halos, where the rows are cut. At the top they also stay out of the port band along the north edge. Group ``G`` is numbered from south to north. The spares are not in release 1.1, and the figures in this section come from the placed databases of run record "Spare cells at every level".
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +338,7 @@ The share is taken over the standard cells of the final layouts of release 1.1, 
 
 Only the flops are left without ``dont_touch``, because a ``dont_touch`` sink stops the tree builder (ODB-0370). The other cells and the tie nets are ``dont_touch``, so repair neither sizes, buffers nor removes them. A flop's clock pin is on ``clk``, so the tree builder hangs it on a leaf like any other register. Its ``D``, ``SI`` and ``SE`` are tied low, so it launches and captures nothing. A flop with a tied clock pin would be reported as an unclocked register by ``check_setup``, which the flow's checks and sign-off's ``constrained`` check both run. Scan stitching at global placement and the relinking after the tree skip every ``spare_*`` flop. ``scripts/scan_shift.tcl`` and the chain item of ``scripts/check_floorplan.tcl`` count them as spares, and fail a ``spare_*`` flop that is on a chain or has an input off its tie. The hold-buffer, SLVT and utilization checks count the spares as the ordinary LVT cells that they are.
 
-The spares need no ``[[allow]]`` entry in sign-off. Its structure and equivalence checks passed on placed databases that hold them, and an entry that names them fails as matching no finding.
+The spares need no ``[[allow]]`` entry in sign-off. Its structure and equivalence checks passed on placed databases of all three levels and on the slice after its tree, and an entry that names them fails as matching no finding.
 
 Using a spare
 ~~~~~~~~~~~~~
