@@ -57,10 +57,8 @@ set expected_insertion 250
 source flow/common/partition_settings.tcl
 
 # spare cells
-# The final slice stood at 54.30% against the 54.5% bound of its
-# utilization check. Spares of 1% of its cell area (27 groups, +0.15 point)
-# would leave 0.05 point for the hold repair of a new run, so it carries
-# 18 groups (0.66%, +0.10 point) of the full mix.
+# The slice keeps 0.1 point under the upper bound of its utilization for
+# the hold repair of a new build, so it carries two thirds of 1% in spares.
 set spare_groups 18
 set spare_clock clk
 set spare_north_band 0
