@@ -157,4 +157,4 @@ The new rule of the scan checks was seen to fail on ``tests/cases/scan_spare_on_
 
 The chain itself still shifted, so the spare rule alone failed the simulation check.
 
-``make ci`` passed all 16 of its steps in 807 s, and ``make ci-flow THREADS=4`` and ``make check-cases`` gave the same results after the last commit. The top's equivalence check holds the partitions as macros, so the spares inside them were compared only in each partition's own run.
+``make ci`` passed all 16 of its steps in 807 s, and ``make check-cases`` failed each of its four bad inputs as it must. After the last change to the slice's settings, ``make ci-flow THREADS=4`` rebuilt the slice's floorplan and global placement with the same 18 groups and passed its checks in 102 s. The top's equivalence check holds the partitions as macros, so the spares inside them were compared only in each partition's own run.
