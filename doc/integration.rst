@@ -316,11 +316,11 @@ A group covers 1.108 um2 and 4.10 um of row, plus twice the level's cell padding
      - Share of standard-cell area
      - Utilization added
    * - ``tdi_slice``
-     - 18
-     - 180
-     - 19.9
-     - 0.66%
-     - 0.10 point
+     - 24
+     - 240
+     - 26.6
+     - 0.88%
+     - 0.13 point
    * - ``dose_corrector``
      - 18
      - 180
@@ -334,7 +334,7 @@ A group covers 1.108 um2 and 4.10 um of row, plus twice the level's cell padding
      - 1.02%
      - not judged
 
-The share is taken over the standard cells of the final layouts of release 1.1, without taps and macros (3,030.1 um2 in the slice, 1,964.8 um2 in the corrector and 1,835.9 um2 at the top). The corrector and the top carry about 1%. The slice's final layout stood at 54.30% against the upper bound of 54.5% of the utilization check, and 1% (27 groups, 0.15 point) would have left 0.05 point for the hold repair of a new build. The slice therefore carries two thirds of that, 18 groups of the full mix, which leaves 0.10 point. Its groups lie in the channel between the two SRAM columns, in the open corner south of planes 3 and 4 and in the rows under the mask pins. The corrector's groups stand in three rows of six between its SRAMs. At the top they lie in the band of logic west and east of the corrector, under it and between it and the slices, and two stand in the channels between slices. The global placement log of each level lists every group's position.
+The share is taken over the standard cells of the final layouts of release 1.1, without taps and macros (3,030.1 um2 in the slice, 1,964.8 um2 in the corrector and 1,835.9 um2 at the top). The corrector and the top carry about 1%. The slice's final layout stood at 54.30% against the upper bound of 54.5% of the utilization check, and 1% (27 groups, 0.15 point) would have left 0.05 point for the hold repair of a new build. The slice therefore carries 24 groups of the full mix, 0.88%, which leaves 0.07 point (about 14 um2, or 140 hold cells). Its groups lie in the channel between the two SRAM columns, in the open corner south of planes 3 and 4 and in the rows under the mask pins. The corrector's groups stand in three rows of six between its SRAMs. At the top they lie in the band of logic west and east of the corrector, under it and between it and the slices, and two stand in the channels between slices. The global placement log of each level lists every group's position.
 
 Only the flops are left without ``dont_touch``, because a ``dont_touch`` sink stops the tree builder (ODB-0370). The other cells and the tie nets are ``dont_touch``, so repair neither sizes, buffers nor removes them. A flop's clock pin is on ``clk``, so the tree builder hangs it on a leaf like any other register. Its ``D``, ``SI`` and ``SE`` are tied low, so it launches and captures nothing. A flop with a tied clock pin would be reported as an unclocked register by ``check_setup``, which the flow's checks and sign-off's ``constrained`` check both run. Scan stitching at global placement and the relinking after the tree skip every ``spare_*`` flop. ``scripts/scan_shift.tcl`` and the chain item of ``scripts/check_floorplan.tcl`` count them as spares, and fail a ``spare_*`` flop that is on a chain or has an input off its tie. The hold-buffer, SLVT and utilization checks count the spares as the ordinary LVT cells that they are.
 

@@ -8,7 +8,7 @@ Sizing
 
 Standard-cell area was measured on the final layouts of release 1.1, without macros, partitions and taps: 3,030.1 um2 in the slice, 1,964.8 um2 in the corrector and 1,835.9 um2 at the top. A group covers 1.108 um2, so 1% is about 27 groups in the slice, 18 in the corrector and 17 at the top. Over the core, 1% adds 0.151 point to the slice and 0.207 point to the corrector.
 
-The slice's final utilization was 54.30%, and ``scripts/partition_area.tcl`` passes it below 54.5%. With 27 groups it would reach about 54.45%, and the hold repair of a new build would have 0.05 point (10 um2, about 100 of its HB4 hold cells) to move in. The slice was given 18 groups (19.9 um2, 0.66%), which add 0.10 point and leave 0.10 point, and every group keeps the whole mix. The corrector at 53.69% takes its 1% with room to spare.
+The slice's final utilization was 54.30%, and ``scripts/partition_area.tcl`` passes it below 54.5%. With 27 groups it would reach about 54.45%, and the hold repair of a new build would have 0.05 point (10 um2, about 100 of its HB4 hold cells) to move in. The slice was given 18 groups (19.9 um2, 0.66%) in this run, which add 0.10 point and leave 0.10 point, and every group keeps the whole mix. The corrector at 53.69% takes its 1% with room to spare. The slice's clock tree and repair in this run then took 62 fewer hold cells than release 1.1 (about 0.03 point), so release 1.2 gives the slice 24 groups (26.6 um2, 0.88%, 0.13 point), which leave 0.07 point for its hold repair. The figures below are for 18 groups.
 
 Faults met and fixed
 --------------------

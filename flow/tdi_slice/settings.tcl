@@ -57,8 +57,8 @@ set expected_insertion 250
 source flow/common/partition_settings.tcl
 
 # spare cells
-# The slice keeps 0.1 point under the upper bound of its utilization for
-# the hold repair of a new build, so it carries two thirds of 1% in spares.
-set spare_groups 18
+# The slice keeps 0.07 point under the upper bound of its utilization for
+# the hold repair of a new build, so it carries 0.88% in spares.
+set spare_groups 24
 set spare_clock clk
 set spare_north_band 0
