@@ -112,7 +112,7 @@ Scan shift
 
     LEVEL=tdi_slice openroad -exit -no_init -threads 4 scripts/scan_shift.tcl
 
-The level is ``tdi_slice``, ``dose_corrector`` or ``tdi_feeder``. At the top the partitions' netlists are linked in, so the 22 chains run through the partitions. Each chain is traced in the linked netlist from ``scan_in[i]`` through buffers, inverters and the scan inputs of scan flops to ``scan_out[i]``. The trace gives the chain's length, its clock port and whether it inverts (each ``SDFH`` stage inverts, since the cell has only ``QN``). A chain that forks, ends at another port or mixes clocks fails, and so does any scan flop left off the chains.
+The level is ``tdi_slice``, ``dose_corrector`` or ``tdi_feeder``. At the top the partitions' netlists are linked in, so the 22 chains run through the partitions. Each chain is traced in the linked netlist from ``scan_in[i]`` through buffers, inverters and the scan inputs of scan flops to ``scan_out[i]``. The trace gives the chain's length, its clock port and whether it inverts (each ``SDFH`` stage inverts, since the cell has only ``QN``). A chain that forks, ends at another port or mixes clocks fails, and so does any scan flop left off the chains, except the spare flops (``spare_*_flop``). A spare flop must be on no chain, with its ``D``, ``SI`` and ``SE`` on its group's tie net, and the script counts the spares in its summary, so an unchained flop cannot pass as a spare.
 
 The simulation runs in Icarus on the netlist with a run-time copy of the kit's cell models under ``build/checks/models`` (the R suffix changed to L and SL, specify blocks removed, and the delayed inputs of the timing checks tied to the inputs) and the project's macro models. With ``scan_en`` and ``scan_mode`` at 1, resets inactive and every chain's clock at 10 ns, a random stream enters each chain for the longest chain's length plus 100 shifts. Every bit that leaves a chain must equal the bit that entered it one chain length earlier, inverted where the chain inverts, so each chain shows at least 100 bits.
 
@@ -153,6 +153,9 @@ Every check was seen to fail on a bad input that the script in ``tests/cases/`` 
    * - ``scan_shift_open_enable.tcl``
      - one flop's scan enable tied low in the slice netlist
      - chain 1 wrong from its first bit, FAIL
+   * - ``scan_spare_on_chain.tcl``
+     - the first spare flop of the placed slice stitched into a chain
+     - ``spare_0_flop`` on chain 2, FAIL in the scan check and the floorplan check
    * - ``reset_xstate_unknown_pslverr.tcl``
      - an RTL copy whose APB reset loads ``pslverr`` with an unknown
      - ``pslverr`` unknown in all 500 samples, FAIL
