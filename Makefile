@@ -38,7 +38,7 @@ PLACE_INPUTS = build/$(1)/3_gpl.odb constraints/$(1).func.sdc flow/$(1)/settings
     flow/common/open.tcl flow/common/place.tcl \
     flow/common/report.tcl
 VIEW_INPUTS = build/$(1)/6_final.odb build/$(1)/6_final.spef constraints/$(1).func.sdc flow/$(1)/settings.tcl \
-    flow/common/partition_settings.tcl flow/common/open.tcl flow/common/final_views.tcl
+    flow/common/partition_settings.tcl flow/common/open.tcl flow/common/final_views.tcl flow/common/view_outline.tcl
 VIEWS = $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef \
     build/$(level)/$(level)_slow.lib build/$(level)/$(level)_fast.lib build/$(level)/$(level)_typical.lib \
     build/$(level)/$(level)_slow_clock.txt build/$(level)/$(level)_fast_clock.txt)

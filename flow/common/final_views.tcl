@@ -11,9 +11,12 @@ foreach port $test_controls {
 }
 read_spef $build/6_final.spef
 
+source flow/common/view_outline.tcl
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+mend_model_area $build/${level}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/$level.lef
+    cover_outline $build/$level.lef
 }
 
 # clock arrival inside the partition from its clock pin, which the top's
