@@ -202,20 +202,22 @@ if {$with_parasitics} {
 }
 
 if {$mode eq "func"} {
-    # late and early arrival of the clk edge at a pin, in ps after the clk pin
-    proc arrival {pin} {
+    # late and early arrival of a clock's rising edge at a pin, in ps after its clock pin
+    proc arrival {pin {clock clk}} {
         set times {}
         foreach side {max min} {
             set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
-            if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ clk \^ \(clock (prop|ideal)\)} [$path tag]]} {
+            if {$path eq "NULL" || ![regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock (prop|ideal)\\)" [$path tag]]} {
                 return {}
             }
-            lappend times [expr {[$path arrival] * 1e12 - $::source}]
+            lappend times [expr {[$path arrival] * 1e12 - [dict get $::sources $clock]}]
         }
         return $times
     }
-    set source 0.0
-    set source [lindex [arrival [sta::get_port_pin [get_ports clk]]] 0]
+    set sources [dict create clk 0.0 link_clk 0.0]
+    foreach clock [dict keys $sources] {
+        dict set sources $clock [lindex [arrival [sta::get_port_pin [get_ports $clock]] $clock] 0]
+    }
 
     # every flop and memory clock pin of the clk domain
     set sinks [dict create]
@@ -288,15 +290,21 @@ if {$mode eq "func"} {
         append report [line "$partition/clk ($loads loads)" [list [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]]
     }
 
+    # The row FIFO macros take link_clk on wclk, so every memory clock pin
+    # is reported under the clock that reaches it.
     append report "memory clock pins\n"
+    set write_clock_report ""
     foreach memory $memories {
         foreach cell [get_cells -hierarchical -filter "ref_name == $memory"] {
             foreach pin [get_pins -of_objects $cell] {
-                if {[get_property $pin is_clock]} {
-                    set times [arrival $pin]
-                    if {[llength $times]} {
-                        append report [line [get_full_name $pin] $times]
-                    }
+                if {![get_property $pin is_clock]} continue
+                set name [get_full_name $pin]
+                if {[llength [set times [arrival $pin]]]} {
+                    append report [line $name $times]
+                } elseif {[llength [set times [arrival $pin link_clk]]]} {
+                    append write_clock_report [line $name $times]
+                } else {
+                    error "neither clk nor link_clk reaches $name"
                 }
             }
         }
@@ -320,6 +328,13 @@ if {$mode eq "func"} {
     foreach name [lsort -dictionary [dict keys $clock_pins]] {
         append report [line $name [arrival [dict get $clock_pins $name]]]
     }
+
+    if {$write_clock_report eq ""} {
+        error "no memory clock pin of link_clk"
+    }
+    append report "\nArrival of the link_clk edge at the $corner corner ($process), in ps after the link_clk pin\n"
+    append report [format "  %-60s %8s %8s\n" pin early late]
+    append report "row FIFO write clock pins\n" $write_clock_report
     set file [open $out/arrival_$corner.txt w]
     puts -nonewline $file $report
     close $file
