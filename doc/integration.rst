@@ -8,7 +8,7 @@ The figures on this page come from run 18, which built the layouts of release 1.
 Outline and pins
 ----------------
 
-The outline is a rectangle of 488.16 by 260.82 um, 1.87:1 with its long side along the array, and the core is inset by 1.08 um on every side. The four slices stand in a row 4.86 um below the north edge, under a 3.78 um band of rows that holds the buffers of the array ports, and the corrector sits below the middle of that row. The abstract obstructs every layer from M1 to M9 over the outline, up to 1.08 um short of the east edge, so chip wiring passes around the block and reaches it only at its pins. Signal pins are 0.024 by 0.192 um, on M5 along the north and south edges and on M4 along the west edge. There are 1,049 pins on the north edge, 262 on the south edge and 130 on the west edge. Positions below are pin centres, measured from the south-west corner along the edge, as the abstract of run 18 (``tdi_feeder.lef``) gives them.
+The outline is a rectangle of 488.16 by 260.82 um, 1.87:1 with its long side along the array, and the core is inset by 1.08 um on every side. The four slices stand in a row 4.86 um below the north edge, under a 3.78 um band of rows that holds the buffers of the array ports, and the corrector sits below the middle of that row. The abstract obstructs every layer from M1 to M9 over the whole outline, so chip wiring passes around the block and reaches it only at its pins. Signal pins are 0.024 by 0.192 um, on M5 along the north and south edges and on M4 along the west edge. There are 1,049 pins on the north edge, 262 on the south edge and 130 on the west edge. Positions below are pin centres, measured from the south-west corner along the edge, as the abstract of run 18 (``tdi_feeder.lef``) gives them.
 
 .. list-table::
    :header-rows: 1
@@ -232,9 +232,9 @@ That leaves about 40.7 mW for the top's own cells and its six FIFO macros. The f
 Hand-off views
 --------------
 
-``make handoff`` collects the views of every level into ``build/handoff/`` from the final databases as they stand, and it runs no stage of the flow. It needs the levels built to GDS with their sign-off parasitics (``make signoff``) and the flat arrival report (``make flat-timing``). If any input is missing or older than the final database that it belongs to, the target names every such file, removes the manifest and fails. The top's abstract and timing models are written by OpenROAD from its final database, one corner in each session, because with several corners loaded the fast model takes the slow delays. They are written again only when an input changes. On the databases of run 18 the target wrote 35 files, the logs included, and the manifest in 82 s with 2 threads.
+``make handoff`` writes the views of every level into ``build/handoff/`` from the final databases, sign-off's extraction and the flat arrival report, all of which ``make signoff`` leaves behind. It runs no stage of the flow. If an input is missing or older than the final database that it belongs to, the target names every such file, removes the manifest and fails. The folder holds the views and the manifest alone. Logs, slack figures and input checksums go to ``build/handoff_logs/``, and a file of an earlier hand-off that is no longer delivered is removed before the manifest is written. Views that an OpenROAD session writes are written again only when the checksum of one of their inputs changes.
 
-In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corrector``.
+In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corrector``, ``MODE`` for ``func`` and ``shift``, and ``CORNER`` for ``slow`` and ``fast``.
 
 .. list-table::
    :header-rows: 1
@@ -247,19 +247,22 @@ In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corr
      - the final layout of the level. The top's GDS contains the partitions' layouts.
    * - abstract
      - ``LEVEL.lef``
-     - the final database, by the flow for a partition and by ``make handoff`` for the top
-   * - timing models
+     - the final database, by the flow for a partition (``flow/common/final_views.tcl``) and by ``make handoff`` for the top (``flow/common/handoff_views.tcl``)
+   * - timing models, ``func``
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - the final database and the flow's own extraction, in the ``func`` mode and without the SDC's driving cells
+     - the final database and the flow's own extraction, with ``scan_en`` and ``scan_mode`` at 0 and without the SDC's driving cells
+   * - timing models, ``shift``
+     - ``LEVEL_shift_slow.lib``, ``LEVEL_shift_fast.lib``
+     - as the ``func`` models, with ``scan_en`` and ``scan_mode`` at 1 and the constants of ``constraints/LEVEL.shift.sdc``. The top's shift models are written over the partitions' shift models.
    * - netlist
      - ``LEVEL.v``
      - the final netlist. The top instantiates ``tdi_slice`` four times and ``dose_corrector`` once, and their modules are in their own files.
    * - parasitics
-     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
-     - sign-off's extraction of the final layout at SS and FF, which flat timing also reads. The kit has one set of RC rules for both corners, so the two files are identical.
+     - ``LEVEL.spef``
+     - sign-off's extraction of the final layout, which flat timing also reads
    * - constraints
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the project's constraints of each mode
+     - ``LEVEL.MODE.CORNER.sdc``
+     - the project's constraints of the mode, read over the final database and sign-off's extraction at the corner and written out by OpenSTA
    * - clock arrival
      - ``clock_arrival.txt``
      - the flat timing of all three levels at SS and FF
@@ -267,9 +270,48 @@ In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corr
      - ``manifest.txt``
      - the SHA-256 checksum of every other file, the commit of the checkout with any paths that differ from it, and the checksum of each final database
 
-The checksums can be verified with ``grep -v '^#' manifest.txt | sha256sum -c`` in the hand-off folder. The logs of the top's view sessions are kept in ``logs/``. The manifest of run 18 names commit 7d832a8 with a clean working tree.
+The checksums can be verified with ``grep -v '^#' manifest.txt | sha256sum -c`` in the hand-off folder.
 
-The kit's memory macros (``fakeram7_64x256``, ``fakeregfile_32x46``) have no layout, so the GDS holds them only as references to cells without content, and the chip's memories must be merged in their place. Their timing views are typical only, so every path through a macro is an estimate. The SDC files source the port-budget procedures of the sign-off installation (``/opt/signoff/sdc.tcl``), which place the link, APB and scan port delays on the register nearest the mean clock arrival, so the files cannot be read by a timer without them. The timing models are written for the ``func`` mode only and do not cover shift.
+Every abstract obstructs each layer that its level uses over the whole outline, M1 to M6 for a partition and M1 to M9 for the top, so a parent router reaches the block only at its pins. The pins of the partitions' abstracts are the same as those that the top's flow has always read. The cell area of every timing model is the area of its outline (20,653.88 um² for the slice, 10,032.21 um² for the corrector and 127,321.89 um² for the top), not the area of the cells inside it.
+
+The top must be timed in ``shift`` over the partitions' ``shift`` models, because the ``func`` models do not time ``shift`` as the partitions' netlists do. The two sets have the same arcs and values at every data port, with three exceptions. The clock insertion of each model (``min_clock_tree_path`` and ``max_clock_tree_path``) is taken over the registers that the clock reaches in its own mode. The top's ``shift`` models have no setup arcs on ``rst_n``, ``link_rst_n`` and ``presetn``, which the tester holds at 1 while shifting. The ``shift`` models leave out the slice's ``scan_in[0]`` and ``scan_out[3]`` (at the top ``scan_in[4s]`` and ``scan_out[4s+3]`` of slice ``s``), because OpenSTA propagates no clock through the slice's clock gates (``ICGx1_ASAP7_75t_L``) with ``scan_en`` at 1. The first register of chain 0 and the last of chain 3 sit behind those gates, so these ports are not timed in ``shift``, in the models or in the slice's own netlist.
+
+The kit has one set of RC rules, so sign-off's slow and fast extractions are the same file. ``make handoff`` compares them and fails if they differ, and one copy is delivered for both corners.
+
+The kit's memory macros (``fakeram7_64x256``, ``fakeregfile_32x46``) have no layout, so the GDS holds them only as references to cells without content, and the chip's memories must be merged in their place. Their timing views are typical only, so every path through a macro is an estimate.
+
+Constraints
+~~~~~~~~~~~
+
+The project's own SDC files (``constraints/LEVEL.MODE.sdc``) compute the port delays of the link, APB, scan and partition interfaces from the loaded layout. They source the port-budget procedures of the sign-off installation, which place each such delay on the clock pin of the register nearest the mean clock arrival. The delivered SDC files hold the result as plain commands, with that register's clock pin named in ``-reference_pin`` and every value written out, so any SDC timer can read them with the delivered netlist. Each file begins with ``set_units -time ps -capacitance fF``, and it sets propagated clocks, so it is meant for the routed layout with its parasitics. The reasons for the exceptions (the bound on the reset inputs and on the crossings between the asynchronous clocks) are given as comments in the project's SDC.
+
+The register nearest the mean differs between the corners, so each corner has its own file, and the slow file must be used at SS and the fast file at FF. ``make handoff`` reads each written file again over the same database and parasitics, and stops unless it gives the same worst setup and hold slack as the project's SDC, to 0.001 ps. Paths through the SRAMs rest on the typical-only SRAM views, so their slacks are estimates at both corners.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+``clock_arrival.txt`` gives, at SS and at FF, the arrival of the ``clk`` edge at every partition clock pin, SRAM clock pin and array-port register, and the arrival of the ``link_clk`` edge at the write clock pins (``wclk``) of the six row FIFO macros, each counted from its own clock pin. The read clock pins (``rclk``) are reported under ``clk``. In the arrival report of the release 1.1 databases, ``wclk`` is reached 112.4 to 162.7 ps after the ``link_clk`` pin at SS and 63.4 to 106.0 ps at FF (late arrival).
+
+Checking the hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the hand-off folder alone with the kit, in fresh KLayout, OpenSTA and Yosys sessions, and prints one line for each item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - outline, each level
+     - the abstract's size equals the GDS outline (``DIEAREA``), and for every metal layer that has shapes in the GDS the abstract's obstruction covers the outline
+   * - Liberty, each model
+     - every attribute ends with its semicolon, OpenSTA and Yosys (``read_liberty -lib``) read it without a message, and the cell's area equals the outline's
+   * - SDC, each level, mode and corner
+     - every command is a plain SDC command with object queries alone inside brackets (no ``source``, procedure, variable or expression), and OpenSTA reads it over the delivered netlist, parasitics and models (kit cells and SRAM views, and for the top the partitions' models of the mode and corner) with no warning or error, and every loaded net is annotated
+   * - the folder
+     - no model or SDC file other than those above is present
+
+It exits with a non-zero status if any item fails. ``make handoff-check-cases`` runs it on the bad inputs in ``tests/cases/`` (a model with the area line that ``write_timing_model`` writes, the top's abstract with its obstruction 1.08 um short of the east edge, an SDC that sources the sign-off procedures, and an SDC that names a port that does not exist) and fails if any of them passes.
 
 Spare cells
 -----------
