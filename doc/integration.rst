@@ -308,10 +308,12 @@ Checking the hand-off
      - every attribute ends with its semicolon, OpenSTA and Yosys (``read_liberty -lib``) read it without a message, and the cell's area equals the outline's
    * - SDC, each level, mode and corner
      - every command is a plain SDC command with object queries alone inside brackets (no ``source``, procedure, variable or expression), and OpenSTA reads it over the delivered netlist, parasitics and models (kit cells and SRAM views, and for the top the partitions' models of the mode and corner) with no warning or error, and every loaded net is annotated
+   * - manifest
+     - every file of the folder is listed and matches its checksum
    * - the folder
      - no model or SDC file other than those above is present
 
-It exits with a non-zero status if any item fails. ``make handoff-check-cases`` runs it on the bad inputs in ``tests/cases/`` (a model with the area line that ``write_timing_model`` writes, the top's abstract with its obstruction 1.08 um short of the east edge, an SDC that sources the sign-off procedures, and an SDC that names a port that does not exist) and fails if any of them passes.
+It exits with a non-zero status if any item fails. ``make handoff-check-cases`` runs it on the bad inputs in ``tests/cases/`` (a model with the area line that ``write_timing_model`` writes, the top's abstract with its obstruction 1.08 um short of the east edge, an SDC that sources the sign-off procedures, an SDC that names a port that does not exist, and a manifest whose checksums were not taken from the files) and fails if any of them passes.
 
 Spare cells
 -----------

@@ -197,7 +197,8 @@ handoff-check:
 HANDOFF_CASES := liberty:tdi_slice:tests/cases/handoff_unmended_area.lib \
     outline:tdi_feeder:tests/cases/handoff_short_obstruction.lef \
     sdc:tdi_slice:tests/cases/handoff_sourced_file.sdc \
-    sdc:tdi_slice:tests/cases/handoff_unmatched_port.sdc
+    sdc:tdi_slice:tests/cases/handoff_unmatched_port.sdc \
+    manifest:all:tests/cases/handoff_wrong_checksums.txt
 handoff-check-cases:
 	@for entry in $(HANDOFF_CASES); do \
 	    IFS=: read kind level file <<< "$$entry"; \

@@ -5,7 +5,7 @@ This run rewrote the hand-off of release 1.1 from the final databases of run 18 
 
 - the partitions' view sessions, by the command of the Makefile's view rule (``LEVEL=<partition> CORNER=<corner> SDC_FILE=constraints/<partition>.func.sdc THREADS=4 openroad -no_init -exit flow/common/final_views.tcl`` for slow, fast and typical), 82 s for the slice and 57 s for the corrector. ``make views-<partition>`` was not used, because in the copied build folder its stamps would have started the flow again from synthesis.
 - ``make flat-timing``, 126 s, PASS with the figures of run 18 unchanged (flat setup 0.2 ps at SS, hold 6.5 ps at FF, skew 81.5 and 87.5 ps, insertion 508.7 ps).
-- ``make handoff THREADS=4`` with an empty ``build/handoff_logs/``, 208 s, then ``make handoff-check``, 50 s, and ``make handoff-check-cases``, 31 s.
+- ``make handoff THREADS=4`` with an empty ``build/handoff_logs/``, 208 s, then ``make handoff-check``, 50 s (51 s once it also verified the manifest), and ``make handoff-check-cases``, 31 s.
 
 Causes and fixes
 ----------------
@@ -87,12 +87,13 @@ The checks of the ``clk`` domain are unchanged. ``make handoff`` fails when eith
 Check and bad inputs
 --------------------
 
-``make handoff-check`` passed all 30 items::
+``make handoff-check`` passed all 31 items in 51 s, the manifest's checksums included::
 
     PASS  outline tdi_feeder               size and 9 metal layers cover the layout's outline
     PASS  liberty tdi_slice_shift_slow.lib read by OpenSTA and Yosys, area 20653.8828 um2 as the outline
     PASS  sdc tdi_feeder.func.slow.sdc     read without a message, every loaded net annotated, worst setup 0.195 ps, hold 33.197 ps
-    handoff-check: PASS, 30 items
+    PASS  manifest                         40 files, every checksum matches
+    handoff-check: PASS, 31 items
 
 ``make handoff-check-cases`` saw each bad input fail::
 
@@ -100,6 +101,7 @@ Check and bad inputs
     tests/cases/handoff_short_obstruction.lef: failed as it must, FAIL  outline tdi_feeder               M1 obstruction leaves 281.686 um2 of the outline open, within (487.08,0;488.16,260.82)
     tests/cases/handoff_sourced_file.sdc: failed as it must, FAIL  sdc handoff_sourced_file.sdc     line 1: source is not a plain SDC command
     tests/cases/handoff_unmatched_port.sdc: failed as it must, FAIL  sdc handoff_unmatched_port.sdc   1 messages while reading the constraints, first: Warning 366: handoff_unmatched_port.sdc line 5, port 'mask_ready' not found.
+    tests/cases/handoff_wrong_checksums.txt: failed as it must, FAIL  manifest                         clock_arrival.txt differs from its checksum
 
 Before and after
 ----------------
@@ -136,7 +138,7 @@ Before and after
      - 6 pins at each corner under ``link_clk``
    * - ``make handoff`` time
      - 82 s (2 threads)
-     - 208 s, and 50 s for ``make handoff-check`` (4 threads, 3 sessions side by side)
+     - 208 s, and 51 s for ``make handoff-check`` (4 threads, 3 sessions side by side)
 
 What was not checked
 --------------------

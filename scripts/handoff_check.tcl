@@ -1,5 +1,5 @@
 # Usage: tclsh scripts/handoff_check.tcl FOLDER
-#        tclsh scripts/handoff_check.tcl FOLDER --case outline|liberty|sdc LEVEL FILE
+#        tclsh scripts/handoff_check.tcl FOLDER --case outline|liberty|sdc|manifest LEVEL FILE
 # Reads the hand-off folder alone, with the kit, in fresh sessions of each
 # tool. A case puts FILE in place of the delivered file of one item.
 
@@ -57,6 +57,7 @@ proc add_liberty {level lib} {
 
 proc add_sdc {level mode corner sdc} {
     set name [file tail $sdc]
+    file delete $::work/$name.result
     add_item "sdc $name" sdc [list $level $sdc]
     add_session sdc_$name [list env FOLDER=$::folder LEVEL=$level MODE=$mode CORNER=$corner SDC=$sdc \
         RESULT=$::work/$name.result sta -no_init -exit -threads 1 scripts/handoff_timing.tcl]
@@ -68,6 +69,7 @@ if {[llength $case]} {
         outline {add_outline $level $file}
         liberty {add_liberty $level $file}
         sdc {add_sdc $level func slow $file}
+        manifest {add_item manifest manifest [list $file]}
         default {error "no case kind $kind"}
     }
 } else {
@@ -86,6 +88,7 @@ if {[llength $case]} {
             }
         }
     }
+    add_item manifest manifest [list $folder/manifest.txt]
     foreach lib [glob -nocomplain $folder/*.lib $folder/*.sdc] {
         set name [file tail $lib]
         if {[lsearch -exact -index 0 $items "liberty $name"] < 0 && [lsearch -exact -index 0 $items "sdc $name"] < 0} {
@@ -147,6 +150,34 @@ proc messages {log mark} {
 }
 proc last_line {log} {
     return [lindex [split [string trim $log] \n] end]
+}
+
+# every file listed with its checksum, and no other file in the folder
+proc check_manifest {manifest} {
+    if {![file exists $manifest]} {
+        return [list 0 "missing"]
+    }
+    set listed {}
+    foreach line [split [read_text $manifest] \n] {
+        if {[regexp {^([0-9a-f]{64})  (\S+)$} $line -> sum name]} {
+            dict set listed $name $sum
+        }
+    }
+    set present [lmap path [glob -nocomplain -types f $::folder/*] {file tail $path}]
+    foreach name [lsort $present] {
+        if {$name ne "manifest.txt" && ![dict exists $listed $name]} {
+            return [list 0 "$name is not listed"]
+        }
+    }
+    dict for {name sum} $listed {
+        if {![file exists $::folder/$name]} {
+            return [list 0 "$name is listed but missing"]
+        }
+        if {[lindex [exec sha256sum $::folder/$name] 0] ne $sum} {
+            return [list 0 "$name differs from its checksum"]
+        }
+    }
+    return [list 1 "[dict size $listed] files, every checksum matches"]
 }
 
 proc check_outline {level} {
@@ -252,6 +283,7 @@ foreach item $items {
         outline {set verdict [check_outline {*}$arguments]}
         liberty {set verdict [check_liberty {*}$arguments]}
         sdc {set verdict [check_sdc {*}$arguments]}
+        manifest {set verdict [check_manifest {*}$arguments]}
         unexpected {set verdict [list 0 "not a delivered view"]}
     }
     lassign $verdict passed detail
