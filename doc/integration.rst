@@ -270,7 +270,7 @@ In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corr
      - ``manifest.txt``
      - the SHA-256 checksum of every other file, the commit of the checkout with any paths that differ from it, and the checksum of each final database
 
-The checksums can be verified with ``grep -v '^#' manifest.txt | sha256sum -c`` in the hand-off folder.
+The checksums can be verified with ``grep -v '^#' manifest.txt | sha256sum -c`` in the hand-off folder. Every written view names the script and the database that it came from, the abstracts and SDC files in a comment at their head, the models in their ``comment`` attribute and the arrival report in its first line. The GDS, netlists and SPEF are copied unchanged.
 
 Every abstract obstructs each layer that its level uses over the whole outline, M1 to M6 for a partition and M1 to M9 for the top, so a parent router reaches the block only at its pins. The pins of the partitions' abstracts are the same as those that the top's flow has always read. The cell area of every timing model is the area of its outline (20,653.88 um² for the slice, 10,032.21 um² for the corrector and 127,321.89 um² for the top), not the area of the cells inside it.
 

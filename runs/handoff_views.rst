@@ -82,6 +82,8 @@ Only the obstruction lines of the partitions' abstracts changed, and every pin i
 
 The checks of the ``clk`` domain are unchanged. ``make handoff`` fails when either corner's ``link_clk`` section is missing.
 
+**Sources.** Each written view now names the script and database that made it: a comment line at the head of every abstract and SDC file, the ``comment`` attribute of every model, and the first line of the arrival report. The partitions' abstracts get their line when ``make handoff`` copies them, so the files that the top's flow reads differ from before in their obstructions alone.
+
 **Manifest.** The view logs and the top's input checksums were kept in ``build/handoff/logs/`` and listed in the manifest. They now go to ``build/handoff_logs/``, and ``make handoff`` removes any file of the folder that it does not deliver before writing the manifest. In this run it removed the six old SDC copies, the six per-corner SPEF copies and the four files under ``logs/``.
 
 Check and bad inputs

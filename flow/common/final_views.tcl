@@ -13,7 +13,7 @@ read_spef $build/6_final.spef
 
 source flow/common/view_outline.tcl
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
-mend_model_area $build/${level}_$corner.lib
+mend_model $build/${level}_$corner.lib flow/common/final_views.tcl
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/$level.lef
     cover_outline $build/$level.lef
