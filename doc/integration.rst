@@ -232,7 +232,7 @@ That leaves about 40.7 mW for the top's own cells and its six FIFO macros. The f
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level into ``build/handoff/`` from the final databases, sign-off's extraction and the flat arrival report, all of which ``make signoff`` leaves behind. It runs no stage of the flow. If an input is missing or older than the final database that it belongs to, the target names every such file, removes the manifest and fails. The folder holds the views and the manifest alone. Logs, slack figures and input checksums go to ``build/handoff_logs/``, and a file of an earlier hand-off that is no longer delivered is removed before the manifest is written. Views that an OpenROAD session writes are written again only when the checksum of one of their inputs changes.
+``make handoff`` writes the views of every level into ``build/handoff/`` from the final databases, sign-off's extraction and the flat arrival report, all of which ``make signoff`` leaves behind. It runs no stage of the flow. If an input is missing or older than the final database that it belongs to, the target names every such file, removes the manifest and fails. The folder holds the views and the manifest alone. Logs, slack figures and input checksums go to ``build/handoff_logs/``, and a file of an earlier hand-off that is no longer delivered is removed before the manifest is written. Views that an OpenROAD session writes are written again only when the checksum of one of their inputs changes. On the release 1.1 databases, with ``THREADS=4`` and three sessions side by side, ``make handoff`` wrote 40 files and the manifest in 212 s, and ``make handoff-check`` took 49 s (runs/handoff_views.rst).
 
 In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corrector``, ``MODE`` for ``func`` and ``shift``, and ``CORNER`` for ``slow`` and ``fast``.
 

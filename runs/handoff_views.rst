@@ -3,9 +3,9 @@ Hand-off views that stand alone
 
 This run rewrote the hand-off of release 1.1 from the final databases of run 18 (copies in the working build, ``build/<level>/6_final.odb`` with sign-off's ``build/signoff/<level>/parasitics/{SS,FF}.spef``) so that a receiving team can read every view without the project's checkout or the sign-off installation. No stage of the flow was run again. The commands were, in this order:
 
-- the partitions' view sessions, by the command of the Makefile's view rule (``LEVEL=<partition> CORNER=<corner> SDC_FILE=constraints/<partition>.func.sdc THREADS=4 openroad -no_init -exit flow/common/final_views.tcl`` for slow, fast and typical), 82 s for the slice and 57 s for the corrector. ``make views-<partition>`` was not used, because in the copied build folder its stamps would have started the flow again from synthesis.
-- ``make flat-timing``, 126 s, PASS with the figures of run 18 unchanged (flat setup 0.2 ps at SS, hold 6.5 ps at FF, skew 81.5 and 87.5 ps, insertion 508.7 ps).
-- ``make handoff THREADS=4`` with an empty ``build/handoff_logs/``, 208 s, then ``make handoff-check``, 50 s (51 s once it also verified the manifest), and ``make handoff-check-cases``, 31 s.
+- the partitions' view sessions, by the command of the Makefile's view rule (``LEVEL=<partition> CORNER=<corner> SDC_FILE=constraints/<partition>.func.sdc THREADS=4 openroad -no_init -exit flow/common/final_views.tcl`` for slow, fast and typical), 78 s for the slice and 48 s for the corrector. ``make views-<partition>`` was not used, because in the copied build folder its stamps would have started the flow again from synthesis.
+- ``make flat-timing``, 114 s, PASS with the figures of run 18 unchanged (flat setup 0.2 ps at SS, hold 6.5 ps at FF, skew 81.5 and 87.5 ps, insertion 508.7 ps).
+- ``make handoff THREADS=4`` with an empty ``build/handoff_logs/``, 212 s, then ``make handoff-check``, 49 s, and ``make handoff-check-cases``, 40 s. A second ``make handoff`` with nothing changed took 2 s and started no session.
 
 Causes and fixes
 ----------------
@@ -16,7 +16,7 @@ The register that ``at_mean_arrival`` picks depends on the corner. For the slice
 
     set_input_delay 770.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {disable_bits[0]$_DFFE_PP_/CLK}] [get_ports {cfg_addr[0]}]
 
-The slice's SS file read at FF gave a worst setup slack of 102.421 ps, against 104.667 ps with the project SDC, so one file per level and mode could not match sign-off at both corners. Each corner has its own file (``LEVEL.MODE.CORNER.sdc``). The second sessions gave these figures, equal to those of the project SDC in every case.
+In a separate OpenROAD session on the same database, the slice's SS file read at FF gave a worst setup slack of 102.421 ps, against 104.667 ps with the project SDC, so one file per level and mode could not match sign-off at both corners. Each corner has its own file (``LEVEL.MODE.CORNER.sdc``). The second sessions gave these figures, equal to those of the project SDC in every case.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ The checks of the ``clk`` domain are unchanged. ``make handoff`` fails when eith
 Check and bad inputs
 --------------------
 
-``make handoff-check`` passed all 31 items in 51 s, the manifest's checksums included::
+``make handoff-check`` passed all 31 items, the manifest's checksums included::
 
     PASS  outline tdi_feeder               size and 9 metal layers cover the layout's outline
     PASS  liberty tdi_slice_shift_slow.lib read by OpenSTA and Yosys, area 20653.8828 um2 as the outline
@@ -140,13 +140,13 @@ Before and after
      - 6 pins at each corner under ``link_clk``
    * - ``make handoff`` time
      - 82 s (2 threads)
-     - 208 s, and 51 s for ``make handoff-check`` (4 threads, 3 sessions side by side)
+     - 212 s, and 49 s for ``make handoff-check`` (4 threads, 3 sessions side by side)
 
 What was not checked
 --------------------
 
 ``make signoff`` was not run. The top's database, GDS and sign-off still come from the old partition abstracts, so the layout of this hand-off keeps the top's wires in the partitions' former margins, which passed the top's DRC in run 18. The next build of the top reads the new abstracts and its floorplan stamp will start it again, and its routing will change there. Sign-off reads the partitions' models for the top, so their new area may move any figure that sign-off derives from model area. That was not measured.
 
-With ``scan_en`` at 1, OpenSTA propagates no clock through the slice's ``ICGx1_ASAP7_75t_L`` clock gates, so in ``shift`` the 2,560 row-buffer registers behind them are neither launched nor checked (``check_setup -unconstrained_endpoints`` lists 2,560 endpoints on the slice's ``shift`` SDC, none in ``func`` and none on the corrector). The project SDC on the final database behaves the same way. That is why the slice's ``shift`` model has no arcs on ``scan_in[0]`` and ``scan_out[3]``, and it was left to the constraints' owners.
+With ``scan_en`` at 1, OpenSTA propagates no clock through the slice's ``ICGx1_ASAP7_75t_L`` clock gates, so in ``shift`` the 2,560 row-buffer registers behind them are neither launched nor checked (``check_setup -unconstrained_endpoints`` lists 2,560 endpoints on the slice's ``shift`` SDC, none in ``func`` and none on the corrector). The project SDC on the final database behaves the same way, and so does the flat ``shift`` timing of ``make flat-timing``, which reads the same constraints. That is why the slice's ``shift`` model has no arcs on ``scan_in[0]`` and ``scan_out[3]``, and it was left to the constraints' owners.
 
 The hand-off check does not compare the netlist with the GDS, the SPEF with the layout, or the abstracts' pins with the GDS pin shapes. Stand-alone SDC files were written for SS and FF alone, not for the typical corner of the models.
