@@ -19,6 +19,7 @@ eco_pass() {
             openroad -no_init -exit flow/common/eco_critical.tcl > $logs/critical_$stage_out.log 2>&1 || return 1
     fi
     local extra_pins="" attempt
+    rm -f $logs/eco_${stage_out}_attempt_*.log
     for attempt in 1 2 3 4 5 6; do
         if CORNER=both MODE=$mode STAGE_IN=$stage_in STAGE_OUT=$stage_out SDC_FILE=$sdc \
             ECO_EXTRA_PINS="$extra_pins" CRITICAL_FILE=$critical openroad -no_init -exit flow/common/eco_hold.tcl \
