@@ -424,6 +424,41 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's function
      - 
      - 
      - :doc:`release_1_1`
+   * - 19
+     - ``tdi_slice``
+     - ECO routed
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - :doc:`eco_route`
+   * - 19
+     - ``dose_corrector``
+     - ECO routed
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - :doc:`eco_route`
+   * - 19
+     - ``tdi_feeder``
+     - ECO routed
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - :doc:`eco_route`
+
+Run 19 ran the hold ECO of every level again on the routed databases of release 1.1, with the nets whose wires are cut on their own pins routed again, and every pass routed in one attempt (run record "Top ECO: wire cuts on scan pins stopped the detailed route").
 
 Runs 14 to 16 rebuilt the clock at both levels to the clock budget (run record "Clock balance across the levels"). Run 16 is ``make signoff`` from a fresh clone, the layouts of release 1.0. Run 17 rebuilt the levels from the tree stage in the working build to close the flat clock window and the top's slews (run record "Run 17: the flat clock window and the top's slews"), and run 18 is ``make signoff`` from a fresh clone on the same flow, the layouts of release 1.1.
 
