@@ -163,5 +163,5 @@ The partitions' passes had also routed once in the release, although their wires
 Not run
 -------
 
-Sign-off, the finish stage, the GDS and the partitions' views were not run on the new ECO databases, and their timing after the route was not read. The partitions' ``5_eco.odb`` will differ from release 1.1 on the next ``make signoff``, because their cut nets are now routed again too.
+Sign-off, the finish stage, the GDS and the partitions' views were not run on the new ECO databases, and their timing after the route was not read. No pass stopped, so the retry in ``eco.sh`` and its kept log were not exercised. The partitions' ``5_eco.odb`` will differ from release 1.1 on the next ``make signoff``, because their cut nets are now routed again too.
 
