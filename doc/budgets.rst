@@ -111,9 +111,9 @@ Every flop and SRAM clock pin of the ``clk`` domain, at both levels, is clocked 
      -
    * - slice registers
      - ``T``
-     - ±25 ps
+     - -30 to +40 ps
      - ``T``
-     - ±16 ps
+     - -20 to +40 ps
    * - slice SRAM clock pins
      - ``T`` - 40 ps
      - ±15 ps
@@ -121,9 +121,9 @@ Every flop and SRAM clock pin of the ``clk`` domain, at both levels, is clocked 
      - ±10 ps
    * - corrector registers
      - ``T``
-     - ±25 ps
+     - -30 to +40 ps
      - ``T``
-     - ±16 ps
+     - -20 to +40 ps
    * - corrector SRAM clock pins
      - ``T`` - 40 ps
      - ±15 ps
@@ -139,20 +139,29 @@ Every flop and SRAM clock pin of the ``clk`` domain, at both levels, is clocked 
      - ±25 ps
      - ``T``
      - ±16 ps
-   * - array-port registers (mask registers, ``request_sample``)
+   * - mask registers
      - ``T``
-     - ±25 ps
+     - -30 to +40 ps
      - ``T``
-     - ±16 ps
+     - -20 to +40 ps
+   * - request register (``request_sample``)
+     - ``T`` - 40 ps
+     - ±15 ps
+     - ``T`` - 26 ps
+     - ±10 ps
 
-The domain then spans ``T`` - 55 ps to ``T`` + 25 ps, 80 ps at SS, which leaves 20 ps of the 100 ps skew limit for the difference between the tree's estimate and the routed layout. The latest sink stands at most at 545 ps, 50 ps under the insertion limit. At FF the tree's delays shrink to about 0.62 of their SS values, so every figure above shrinks with them and the window is about 50 ps.
+The domain then spans ``T`` - 55 ps to ``T`` + 40 ps, 95 ps at SS, and ``T`` - 34 ps to ``T`` + 40 ps, 74 ps at FF. The latest sink stands at most at 560 ps, 35 ps under the insertion limit.
+
+The partitions' registers were first given ±25 ps. The routed layouts of release 1.1 put the latest registers 34.5 ps (slice) and 33.6 ps (corrector) after their means at SS, and 22.2 ps and 36.9 ps at FF. They hang under the row-buffer gates of the slice and the gated registers of the corrector, whose trees are the deepest, and the tree builder balances gated branches against free ones only coarsely. The earliest registers of the slice came 25.9 ps before its mean. The shares are therefore -30 to +40 ps at both corners. The window above still closes, because the latest registers of one partition and the earliest SRAM pins of another never meet the extremes of both tolerances at once: the flat window of release 1.1 read 81.5 ps at SS and 87.5 ps at FF, and the trim now balances the two corners (run record "Request margin and clock corners").
+
+The request register leads ``T`` by 40 ps at SS. In ``shift`` its input is timed from the mean register with no minimum delay, and with the register at ``T`` the two unshared branches and their 5% derates left hold 45 ps short at FF. In ``func`` the request arrives 1,100 ps after the ``clk`` pin edge and is captured at ``T`` + 1,000 ps less 30 ps of uncertainty and the setup time, so the lead costs the ``func`` setup slack 40 ps of the roughly 230 ps that the short path leaves. Sign-off holds the port registers of ``clk`` within 50 ps of their mean, which the five such registers keep with one of them 40 ps early.
 
 The SRAM lead is 40 ps at SS, which gives about 24 ps at FF, where the 50 ps hold time of the macro does not shrink. It was chosen from the routed slice of run 13, which had a 65 ps lead: the fast-corner hold slack of its 1,320 SRAM inputs was 13.2 ps at the least, 27.7 ps at the tenth percentile and 47.8 ps at the median. A lead smaller by 25 ps at SS (15 ps at FF) leaves 4 inputs short, by 6 ps in all, so the smaller lead costs almost no hold cells, while the 65 ps lead alone used most of the skew window.
 
 The partitions' shares
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition answers for its tree from its ``clk`` pin: the mean of its registers ``Ip``, their spread within ±25 ps of that mean, and its SRAM pins at ``Ip`` - 40 ps within ±15 ps. The partition's views stage measures these on the routed layout, at each corner, and writes them beside its timing views (``build/LEVEL/LEVEL_slow_clock.txt`` and ``_fast_clock.txt``). The top's feed delivers the clock to the partition's pin at ``T - Ip``. It is set by whole delay stages of about 25 ps at SS when the tree is built, on placement parasitics. On the routed layout, on the parasitics extracted for the hold ECO, it is trimmed again to within a stage before ``T`` and then to within a few picoseconds of ``T`` by the size of the feed's first repeater (``flow/common/clock_trim.tcl``). The partition's own SRAM taps are trimmed the same way to ``Ip`` - 40 ps.
+Each partition answers for its tree from its ``clk`` pin: the mean of its registers ``Ip``, their spread within -30 to +40 ps of that mean, and its SRAM pins at ``Ip`` - 40 ps within ±15 ps. The partition's views stage measures these on the routed layout, at each corner, and writes them beside its timing views (``build/LEVEL/LEVEL_slow_clock.txt`` and ``_fast_clock.txt``). The top's feed delivers the clock to the partition's pin at ``T - Ip``. It is set by whole delay stages of about 25 ps at SS when the tree is built, on placement parasitics. On the routed layout, on the parasitics extracted for the hold ECO, it is trimmed again to within a stage before ``T`` and then to within a few picoseconds of ``T`` by the size of the feed's first repeater (``flow/common/clock_trim.tcl``). The feeds' buffers and the top's longer wires scale differently between the corners, so each feed's size and its last stage are then chosen again for the narrowest window of the whole domain at the worse of SS and FF. The partition's own SRAM taps are trimmed the same way to ``Ip`` - 40 ps.
 
 Static drop and hold margins
 ----------------------------

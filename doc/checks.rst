@@ -68,7 +68,7 @@ Hold buffers
 
 A hold buffer is an instance whose name starts with ``hold`` or whose master is one of the kit's ``HB`` cells. OpenROAD's ``repair_timing -hold`` names every buffer it inserts ``holdN``, as the corrector database repaired for the bad input below shows (over 14,000 buffers, every one a ``BUFx2_ASAP7_75t_L`` named ``holdN``). A flow that inserts hold cells under another name must pass that prefix in ``HOLD_PREFIX``, which takes a list.
 
-Standard-cell area excludes macros, partitions, taps, end caps, fill and decaps. The cause of each buffer is read from what its tree of buffers and inverters drives, in this order: an SRAM pin (SRAM inputs), the scan input of a scan flop (scan shift), an output port or a partition pin, or a buffer tree fed from an input port or a partition output (partition ports), and otherwise other. The flat share adds the top to four times the slice and once the corrector, as many as the top database places.
+Standard-cell area excludes macros, partitions, taps, end caps, fill and decaps. The cause of each buffer is read from what its tree of buffers and inverters drives, in this order: an SRAM pin (SRAM inputs), the scan input of a scan flop or a partition's ``scan_in`` pin (scan shift), a cell that the ECO's shift pass added (shift mode on functional inputs, named ``shift_*``), an output port or a partition pin, or a buffer tree fed from an input port or a partition output (partition ports), and otherwise other. The shift pass repairs hold with the ``shift`` SDC alone, where every port has a minimum delay of 0 ps, so its cells on functional paths (the link inputs, for example, which have 530 ps of minimum delay in ``func``) are there for the shift check only. The flat share adds the top to four times the slice and once the corrector, as many as the top database places.
 
 SLVT share
 ----------

@@ -1,7 +1,7 @@
-# Endpoints whose func setup slack at the slow corner is under the ECO's
-# setup margin, read before a pass in another mode. Such a pass times
-# setup against its own period, so it cannot see what its hold cells
-# take from func.
+# Endpoints whose func setup slack at the slow corner is under
+# eco_guarded_slack, with that slack, read before a pass in another mode.
+# Such a pass times setup against its own period, so it cannot see what
+# its hold cells take from func.
 source flow/common/open.tcl
 set ::clock_tree_built 1
 set stage_in $::env(STAGE_IN)
@@ -16,7 +16,7 @@ foreach port [get_ports -quiet {scan_en scan_mode}] {
 
 set endpoints {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $eco_setup_margin] {
+    -slack_max $eco_guarded_slack] {
     lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 set file [open $::env(CRITICAL_FILE) w]
@@ -24,4 +24,4 @@ foreach endpoint $endpoints {
     puts $file [format "%s %.1f" {*}$endpoint]
 }
 close $file
-puts "eco: [llength $endpoints] endpoints under $eco_setup_margin ps of func setup slack"
+puts "eco: [llength $endpoints] endpoints under $eco_guarded_slack ps of func setup slack"

@@ -72,24 +72,26 @@ if {$mode eq "func"} {
     }
 }
 
-# endpoints that func setup cannot spare, left out of another mode's repair
-set critical_pins {}
+# endpoints with little func setup slack, left out of another mode's repair
+set guarded [dict create]
 if {[file exists $::env(CRITICAL_FILE)]} {
     set file [open $::env(CRITICAL_FILE)]
     foreach line [split [string trim [read $file]] \n] {
         set fields [regexp -all -inline {\S+} $line]
-        if {[llength $fields]} {
-            lappend critical_pins [lindex $fields 0]
+        if {[llength $fields] == 2} {
+            dict set guarded {*}$fields
+        } elseif {[llength $fields]} {
+            error "eco: unreadable line in $::env(CRITICAL_FILE): $line"
         }
     }
     close $file
 } elseif {$mode ne "func"} {
     error "eco: no list of func-critical endpoints for the $mode pass"
 }
-if {[llength $critical_pins]} {
-    set_false_path -hold -to [get_pins $critical_pins]
+if {[dict size $guarded]} {
+    set_false_path -hold -to [get_pins [dict keys $guarded]]
 }
-puts "eco: [llength $critical_pins] endpoints under the func setup margin left alone"
+puts "eco: [dict size $guarded] endpoints under $eco_guarded_slack ps of func setup slack left out of repair"
 
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set names_before [dict create]
@@ -184,6 +186,56 @@ foreach pin $endpoints {
     }
 }
 puts "eco: $delay_cells delay cells in front of single endpoints"
+
+# Each guarded endpoint short of the hold margin gets delay cells one at a
+# time, the smallest that restores the margin, or else the largest whose
+# delay at the slow corner its func slack can still pay, up to three.
+proc delay_cost {pin cell name} {
+    set load [get_pins $pin]
+    set before [setup_slack $pin]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $load] -load_pins $load \
+        -buffer_name $name -net_name ${name}_net
+    return [list [expr {$before - [setup_slack $pin]}] [hold_slack $pin]]
+}
+proc remove_delay {pin} {
+    set term [sta::sta_to_db_pin [get_pins $pin]]
+    set delayed [$term getNet]
+    foreach driver [$delayed getITerms] {
+        if {[$driver isOutputSignal]} {
+            set inst [$driver getInst]
+        }
+    }
+    set original [[$inst findITerm A] getNet]
+    $term disconnect
+    $term connect $original
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $delayed
+}
+set guarded_cells 0
+if {[dict size $guarded]} {
+    reset_path -hold -to [get_pins [dict keys $guarded]]
+}
+dict for {pin func_slack} $guarded {
+    set budget [expr {$func_slack - $eco_setup_margin}]
+    for {set count 0} {$count < 3 && [hold_slack $pin] < $eco_hold_margin} {incr count} {
+        set chosen ""
+        foreach cell $eco_guarded_cells {
+            lassign [delay_cost $pin $cell eco_guarded_delay_$guarded_cells] cost hold
+            remove_delay $pin
+            if {$cost > $budget} break
+            set chosen [list $cell $cost]
+            if {$hold >= $eco_hold_margin} break
+        }
+        if {$chosen eq ""} break
+        lassign $chosen cell cost
+        delay_cost $pin $cell eco_guarded_delay_$guarded_cells
+        set budget [expr {$budget - $cost}]
+        incr guarded_cells
+        puts [format "eco: %s before %s, %.1f ps at SS, %.1f ps of func setup slack left, hold %.1f ps" $cell $pin \
+            $cost [expr {$budget + $eco_setup_margin}] [hold_slack $pin]]
+    }
+}
+puts "eco: $guarded_cells delay cells in front of guarded endpoints"
 
 # Cells of a pass in another mode than func keep its name, so that the
 # hold-buffer count can tell them apart.

@@ -60,6 +60,14 @@ set eco_hold_margin 12
 set eco_delay_cells {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
 set eco_setup_margin 15
 
+# A pass in another mode than func leaves to repair only the endpoints with
+# at least this much func setup slack at SS, in ps, since repair may put
+# three HB4 cells (about 240 ps at SS) on a path. The others get delay
+# cells one at a time, the smallest that restores the hold margin within
+# their func slack less the setup margin.
+set eco_guarded_slack 300
+set eco_guarded_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # routing and fill
 # Capacity held back from the global router on each layer. The slice's
 # detailed router left 9,929 markers after its first pass at a flat 0.25,

@@ -72,11 +72,11 @@ set macro_libs [dict create \
 source flow/common/partition_settings.tcl
 
 # In shift mode arr_shift_req is timed from the mean register with no
-# minimum delay, and its register hung on an unshared branch that came
-# 54 ps after that register at FF, 5% derate included. The register
-# therefore leads the mean by 40 ps at SS (about 27 ps at FF), which
-# sign-off's port skew of 50 ps allows, in place of 236 ps of hold cells
-# that the func setup check could not afford.
+# minimum delay, and its register beside the pin hung on an unshared
+# branch that came 54 ps after that register at FF, 5% derate included.
+# The register therefore leads the mean by 40 ps at SS, inside sign-off's
+# port skew of 50 ps. Its long tap wire barely shrinks at FF, so the lead
+# is smaller there and the ECO's shift pass adds what hold still needs.
 set capture_tap_lead 40
 set clock_routing_layers M4-M7
 lappend routing_adjustments M7 0.15
