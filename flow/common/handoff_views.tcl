@@ -20,16 +20,7 @@ source flow/common/open.tcl
 source flow/common/view_outline.tcl
 puts "macro views at $corner: [dict get $macro_libs $corner]"
 
-# as in the partitions' views: extracted parasitics, no driving cells
-rename set_driving_cell ""
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_stage 6_final.odb
-set test_value [dict get {func 0 shift 1} $mode]
-foreach port $test_controls {
-    set_case_analysis $test_value [get_ports $port]
-}
-read_spef $build/6_final.spef
+read_final_layout [dict get {func 0 shift 1} $mode]
 
 # written under temporary names, so that a session that stops leaves no view
 set name [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]

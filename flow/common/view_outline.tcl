@@ -1,3 +1,17 @@
+# The final layout for a view, with its extracted parasitics and without
+# the SDC's driving cells, which write_timing_model would count into every
+# arc, and with the test controls at the mode's value.
+proc read_final_layout {test_value} {
+    rename ::set_driving_cell ""
+    proc ::set_driving_cell {args} {}
+    set ::clock_tree_built 1
+    read_stage 6_final.odb
+    foreach port $::test_controls {
+        set_case_analysis $test_value [get_ports $port]
+    }
+    read_spef $::build/6_final.spef
+}
+
 # outline of the loaded block in um, as {x1 y1 x2 y2}
 proc block_outline {} {
     set block [ord::get_db_block]
