@@ -1,7 +1,7 @@
-# Endpoints whose func setup slack at the slow corner is under
-# eco_guarded_slack, with that slack, read before a pass in another mode.
-# Such a pass times setup against its own period, so it cannot see what
-# its hold cells take from func.
+# Register and macro pins whose func setup slack at the slow corner is
+# under eco_guarded_slack, with that slack, read before a pass in another
+# mode. Such a pass times setup against its own period, so it cannot see
+# what its hold cells take from func.
 source flow/common/open.tcl
 set ::clock_tree_built 1
 set stage_in $::env(STAGE_IN)
@@ -17,7 +17,9 @@ foreach port [get_ports -quiet {scan_en scan_mode}] {
 set endpoints {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $eco_guarded_slack] {
-    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} continue
+    lappend endpoints [list [get_full_name $pin] [get_property $path slack]]
 }
 set file [open $::env(CRITICAL_FILE) w]
 foreach endpoint $endpoints {

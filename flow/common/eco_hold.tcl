@@ -79,6 +79,9 @@ if {[file exists $::env(CRITICAL_FILE)]} {
     foreach line [split [string trim [read $file]] \n] {
         set fields [regexp -all -inline {\S+} $line]
         if {[llength $fields] == 2} {
+            if {![llength [get_pins -quiet [lindex $fields 0]]]} {
+                error "eco: no pin [lindex $fields 0]"
+            }
             dict set guarded {*}$fields
         } elseif {[llength $fields]} {
             error "eco: unreadable line in $::env(CRITICAL_FILE): $line"
@@ -213,7 +216,7 @@ proc remove_delay {pin} {
 }
 set guarded_cells 0
 if {[dict size $guarded]} {
-    reset_path -hold -to [get_pins [dict keys $guarded]]
+    unset_path_exceptions -hold -to [get_pins [dict keys $guarded]]
 }
 dict for {pin func_slack} $guarded {
     set budget [expr {$func_slack - $eco_setup_margin}]
