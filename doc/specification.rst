@@ -495,6 +495,8 @@ Request input
 
 so the capture flop must not be clocked early. With a setup time of about 15 ps and an input path of about 60 ps (buffer and wire from the pin, estimates), its insertion must be at least about 220 ps at SS and about 180 ps at FF. Hold needs the arrival of 1,100 ps to come after the launching edge's own arrival at the flop plus the hold time and 10 ps, which holds for any insertion under about 1,080 ps.
 
+In ``shift`` the request counts from the mean clock arrival with no minimum delay, like every other port, so hold binds there instead. The capture flop hangs on a tap of its own that leads the mean of the top's registers by 40 ps at SS. The tap's wire runs about 275 um from the tree to the north edge and shrinks little at FF, where the lead falls to about 10 ps. The ECO's shift pass gives the path delay cells one at a time, the smallest that restores its hold margin, within the ``func`` setup slack that the path keeps above 15 ps (``eco_guarded_slack`` in the flow's settings).
+
 Link, APB and scan ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -457,6 +457,63 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's function
      - not read
      - not read
      - :doc:`eco_route`
+   * - 20
+     - ``tdi_slice``
+     - tree and repair, with spares
+     - +43.3 (placed)
+     - 0
+     - +9.0 (placed)
+     - not run
+     - not routed
+     - not read
+     - 51.98% placed
+     - :doc:`spare_cells`
+   * - 20
+     - ``dose_corrector``
+     - placed, with spares
+     - +6.7
+     - 0
+     - +7.2
+     - not run
+     - not routed
+     - not read
+     - 53.04%
+     - :doc:`spare_cells`
+   * - 20
+     - ``tdi_feeder``
+     - placed, with spares
+     - +70.6 (insertion modelled)
+     - 0
+     - +29.1
+     - not run
+     - not routed
+     - not read
+     - 75.78%
+     - :doc:`spare_cells`
+   * - 21
+     - ``tdi_feeder``
+     - ECO from run 18's route
+     - +55.0 (sign-off timing)
+     - 0
+     - +12.0 (sign-off timing)
+     - not read
+     - 0
+     - not read
+     - not read
+     - :doc:`request_margin`
+   * - 22
+     - ``tdi_feeder``
+     - placed to ECO
+     - +22.7 (sign-off timing)
+     - 0
+     - +12.0 (sign-off timing)
+     - not read
+     - 0
+     - not read
+     - not read
+     - :doc:`request_margin`
+
+Run 20 placed every level of release 1.1 again with spare cells and took the slice through its tree (run record "Spare cells at every level"). Runs 21 and 22 rebuilt the top's ECO, and in run 22 its placement and tree too, with the partitions' views of release 1.1, for the request's margin and the clock window at both corners (run record "Request margin and clock corners"). Only sign-off's timing groups judged them.
 
 Run 19 ran the hold ECO of every level again on the routed databases of release 1.1, with the nets whose wires are cut on their own pins routed again, and every pass routed in one attempt (run record "Top ECO: wire cuts on scan pins stopped the detailed route").
 

@@ -76,6 +76,37 @@ dict for {y row_list} $rows_at {
         }
     }
 }
+# Only places among the level's registers are kept, with at least four
+# of them in the square of three buckets around. Spare flops elsewhere are
+# clock sinks that widen the tree: in the top's first build with spares,
+# groups in the channels between slices took the top's register tree from
+# 346 to 494 ps before its feeds.
+set bucket [expr {int($spare_register_reach * $dbu)}]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        dict incr occupied [expr {$x / $bucket}],[expr {$y / $bucket}]
+    }
+}
+set near_registers {}
+foreach point $samples {
+    lassign $point x y
+    set column [expr {$x / $bucket}]
+    set line [expr {$y / $bucket}]
+    set count 0
+    foreach neighbour {{-1 -1} {-1 0} {-1 1} {0 -1} {0 0} {0 1} {1 -1} {1 0} {1 1}} {
+        set key [expr {$column + [lindex $neighbour 0]}],[expr {$line + [lindex $neighbour 1]}]
+        if {[dict exists $occupied $key]} {
+            incr count [dict get $occupied $key]
+        }
+    }
+    if {$count >= 4} {
+        lappend near_registers $point
+    }
+}
+puts "spares: [llength $near_registers] of [llength $samples] places lie among registers"
+set samples $near_registers
 if {[llength $samples] < $spare_groups} {
     error "[llength $samples] places for $spare_groups spare groups"
 }
@@ -112,6 +143,23 @@ for {set round 0} {$round < 20} {incr round} {
     }
     set centers $moved
 }
+
+# each centre on its nearest place, which a centre between two clusters
+# of registers would miss
+set centers [lmap center $centers {
+    lassign $center center_x center_y
+    set best [lindex $samples 0]
+    set best_distance 1e30
+    foreach point $samples {
+        lassign $point x y
+        set distance [expr {double($x - $center_x) ** 2 + double($y - $center_y) ** 2}]
+        if {$distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    set best
+}]
 
 # The free slot nearest each centre, on a site of a row, clear of fixed
 # cells and of the groups already placed.

@@ -47,4 +47,5 @@ source flow/common/partition_settings.tcl
 # spare cells
 set spare_groups 18
 set spare_clock clk
+set spare_register_reach 10
 set spare_north_band 0

@@ -107,4 +107,5 @@ set input_hold_cell HB4xp67_ASAP7_75t_L
 # spare cells, clear of the port band
 set spare_groups 17
 set spare_clock clk
+set spare_register_reach 10
 set spare_north_band $port_band

@@ -61,4 +61,5 @@ source flow/common/partition_settings.tcl
 # the hold repair of a new build, so it carries 0.88% in spares.
 set spare_groups 24
 set spare_clock clk
+set spare_register_reach 10
 set spare_north_band 0
