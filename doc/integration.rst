@@ -318,7 +318,7 @@ It exits with a non-zero status if any item fails. ``make handoff-check-cases`` 
 Spare cells
 -----------
 
-Every level carries groups of spare cells, so that a later logic change can be made in the metal layers alone. A group is ten LVT cells side by side in one row, with every input on the group's own tie cell and every output open. The groups are created right after global placement by ``flow/common/spare_cells.tcl`` and fixed there (placement status ``FIRM``), so legalization, repair and the tree builder never move them. Their centres are spread evenly over the level's free rows by k-means over sample points, which keeps them out of the macro and partition halos, where the rows are cut. At the top they also stay out of the port band along the north edge. Group ``G`` is numbered from south to north. The spares are not in release 1.1, and the figures in this section come from the placed databases of run record "Spare cells at every level".
+Every level carries groups of spare cells, so that a later logic change can be made in the metal layers alone. A group is ten LVT cells side by side in one row, with every input on the group's own tie cell and every output open. The groups are created right after global placement by ``flow/common/spare_cells.tcl`` and fixed there (placement status ``FIRM``), so legalization, repair and the tree builder never move them. Their centres are spread evenly by k-means over sample points of the free rows that have at least four registers within about 20 um, which keeps them among the logic that a change would touch and out of the macro and partition halos, where the rows are cut. A spare flop is a clock sink, and spares in empty corners or in the channels between slices widened the top's tree by 150 ps in a first build. At the top they also stay out of the port band along the north edge. Group ``G`` is numbered from south to north. The spares are not in release 1.1, and the figures in this section come from the placed databases of run record "Spare cells at every level".
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ A group covers 1.108 um2 and 4.10 um of row, plus twice the level's cell padding
      - 1.02%
      - not judged
 
-The share is taken over the standard cells of the final layouts of release 1.1, without taps and macros (3,030.1 um2 in the slice, 1,964.8 um2 in the corrector and 1,835.9 um2 at the top). The corrector and the top carry about 1%. The slice's final layout stood at 54.30% against the upper bound of 54.5% of the utilization check, and 1% (27 groups, 0.15 point) would have left 0.05 point for the hold repair of a new build. The slice therefore carries 24 groups of the full mix, 0.88%, which leaves 0.07 point (about 14 um2, or 140 hold cells). Its groups lie in the channel between the two SRAM columns, in the open corner south of planes 3 and 4 and in the rows under the mask pins. The corrector's groups stand in three rows of six between its SRAMs. At the top they lie in the band of logic west and east of the corrector, under it and between it and the slices, and two stand in the channels between slices. The global placement log of each level lists every group's position.
+The share is taken over the standard cells of the final layouts of release 1.1, without taps and macros (3,030.1 um2 in the slice, 1,964.8 um2 in the corrector and 1,835.9 um2 at the top). The corrector and the top carry about 1%. The slice's final layout stood at 54.30% against the upper bound of 54.5% of the utilization check, and 1% (27 groups, 0.15 point) would have left 0.05 point for the hold repair of a new build. The slice therefore carries 24 groups of the full mix, 0.88%, which leaves 0.07 point (about 14 um2, or 140 hold cells). The global placement log of each level lists every group's position.
 
 Only the flops are left without ``dont_touch``, because a ``dont_touch`` sink stops the tree builder (ODB-0370). The other cells and the tie nets are ``dont_touch``, so repair neither sizes, buffers nor removes them. A flop's clock pin is on ``clk``, so the tree builder hangs it on a leaf like any other register. Its ``D``, ``SI`` and ``SE`` are tied low, so it launches and captures nothing. A flop with a tied clock pin would be reported as an unclocked register by ``check_setup``, which the flow's checks and sign-off's ``constrained`` check both run. Scan stitching at global placement and the relinking after the tree skip every ``spare_*`` flop. ``scripts/scan_shift.tcl`` and the chain item of ``scripts/check_floorplan.tcl`` count them as spares, and fail a ``spare_*`` flop that is on a chain or has an input off its tie. The hold-buffer, SLVT and utilization checks count the spares as the ordinary LVT cells that they are.
 

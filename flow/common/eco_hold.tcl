@@ -72,6 +72,14 @@ if {$mode eq "func"} {
     }
 }
 
+# Setup on the extracted wires, before hold. The first release build with
+# spares missed at sign-off by up to 10.2 ps on the slice's mask outputs
+# and 1.7 ps on a corrector input, paths that placement had sized on its
+# estimated wires and the hold passes leave alone.
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+}
+
 # endpoints with little func setup slack, left out of another mode's repair
 set guarded [dict create]
 if {[file exists $::env(CRITICAL_FILE)]} {
