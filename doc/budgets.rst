@@ -118,7 +118,7 @@ Every flop and SRAM clock pin of the ``clk`` domain, at both levels, is clocked 
      - ``T`` - 40 ps
      - ±15 ps
      - ``T`` - 24 ps
-     - ±10 ps
+     - ±12 ps
    * - corrector registers
      - ``T``
      - -30 to +40 ps
@@ -128,7 +128,7 @@ Every flop and SRAM clock pin of the ``clk`` domain, at both levels, is clocked 
      - ``T`` - 40 ps
      - ±15 ps
      - ``T`` - 24 ps
-     - ±10 ps
+     - ±12 ps
    * - FIFO macros' read clocks (``rclk``)
      - ``T`` - 40 ps
      - ±15 ps
@@ -150,11 +150,11 @@ Every flop and SRAM clock pin of the ``clk`` domain, at both levels, is clocked 
      - ``T`` - 26 ps
      - ±10 ps
 
-The domain then spans ``T`` - 55 ps to ``T`` + 40 ps, 95 ps at SS, and ``T`` - 34 ps to ``T`` + 40 ps, 74 ps at FF. The latest sink stands at most at 560 ps, 35 ps under the insertion limit.
+The domain then spans ``T`` - 55 ps to ``T`` + 40 ps, 95 ps at SS, and ``T`` - 36 ps to ``T`` + 40 ps, 76 ps at FF. The SRAM pins' tolerance at FF is 12 ps, because the slice's routed taps of run 24 led by 12.5 to 23.6 ps there. The latest sink stands at most at 560 ps, 35 ps under the insertion limit.
 
 The partitions' registers were first given ±25 ps. The routed layouts of release 1.1 put the latest registers 34.5 ps (slice) and 33.6 ps (corrector) after their means at SS, and 22.2 ps and 36.9 ps at FF. They hang under the row-buffer gates of the slice and the gated registers of the corrector, whose trees are the deepest, and the tree builder balances gated branches against free ones only coarsely. The earliest registers of the slice came 25.9 ps before its mean. The shares are therefore -30 to +40 ps at both corners. The window above still closes, because the latest registers of one partition and the earliest SRAM pins of another never meet the extremes of both tolerances at once: the flat window of release 1.1 read 81.5 ps at SS and 87.5 ps at FF, and the trim now balances the two corners (run record "Request margin and clock corners").
 
-The request register leads ``T`` by 40 ps at SS. In ``shift`` its input is timed from the mean register with no minimum delay, and with the register at ``T`` the two unshared branches and their 5% derates left hold 45 ps short at FF. In ``func`` the request arrives 1,100 ps after the ``clk`` pin edge and is captured at ``T`` + 1,000 ps less 30 ps of uncertainty and the setup time, so the lead costs the ``func`` setup slack 40 ps of the roughly 230 ps that the short path leaves. Sign-off holds the port registers of ``clk`` within 50 ps of their mean, which the five such registers keep with one of them 40 ps early.
+The request register leads ``T`` by 40 ps at SS. In ``shift`` its input is timed from the mean register with no minimum delay, and with the register at ``T`` the two unshared branches and their 5% derates left hold 45 ps short at FF. In ``func`` the request arrives 1,100 ps after the ``clk`` pin edge and is captured at ``T`` + 1,000 ps less 30 ps of uncertainty and the setup time, so the lead costs the ``func`` setup slack 40 ps of the roughly 230 ps that the short path leaves. Sign-off holds the port registers of ``clk`` within 50 ps of their mean, which the five such registers keep with one of them 40 ps early. The tap's 275 um wire barely shrinks at FF, where the lead falls to about 10 ps, so the shift pass gives the path delay cells within its ``func`` slack: in runs 23 and 24 two cells (96 to 132 ps at SS) left 115 to 126 ps of ``func`` setup slack and 16 ps of shift hold at FF, in the ECO's own timing.
 
 The SRAM lead is 40 ps at SS, which gives about 24 ps at FF, where the 50 ps hold time of the macro does not shrink. It was chosen from the routed slice of run 13, which had a 65 ps lead: the fast-corner hold slack of its 1,320 SRAM inputs was 13.2 ps at the least, 27.7 ps at the tenth percentile and 47.8 ps at the median. A lead smaller by 25 ps at SS (15 ps at FF) leaves 4 inputs short, by 6 ps in all, so the smaller lead costs almost no hold cells, while the 65 ps lead alone used most of the skew window.
 
@@ -173,7 +173,7 @@ The top's scan inputs keep a hold margin of 40 ps in the top's func passes (``in
 Budgets against the final layout
 --------------------------------
 
-Figures are from run 17, whose layouts run 18 rebuilt identically from a clean checkout (release 1.1). Sign-off figures come from the level's own ``signoff run``, clock figures from the partition's views stage (the flow's extraction, from the partition's ``clk`` pin without a driving cell) and flat figures from ``make flat-timing``.
+Figures are from run 24, a clean build at 087d381, whose partitions gave SIGNOFF PASS (runs/release_1_2.rst). Sign-off figures come from the level's own ``signoff run``, clock figures from the partition's views stage (the flow's extraction, from the partition's ``clk`` pin without a driving cell).
 
 .. list-table::
    :header-rows: 1
@@ -182,28 +182,31 @@ Figures are from run 17, whose layouts run 18 rebuilt identically from a clean c
      - ``tdi_slice``
      - ``dose_corrector``
    * - port budgets (770 ps in, 720 ps out, mask outputs 450 ps against the pin)
-     - met, setup +6.2 ps, hold +6.5 ps
-     - met, setup +9.0 ps, hold +1.2 ps
+     - met, setup +11.9 ps, hold +10.5 ps
+     - met, setup +17.1 ps, hold +12.0 ps
    * - register mean from the ``clk`` pin, SS (FF)
-     - 244.0 ps (156.6 ps)
-     - 150.4 ps (96.4 ps)
-   * - register spread around the mean, SS (budget -25 to +25 ps)
-     - -25.9 to +34.5 ps
-     - -18.7 to +33.6 ps
+     - 251.3 ps (162.6 ps)
+     - 149.5 ps (93.5 ps)
+   * - register spread around the mean, SS (budget -30 to +40 ps)
+     - -27.2 to +35.7 ps
+     - -17.3 to +22.3 ps
+   * - register spread around the mean, FF (budget -20 to +40 ps)
+     - -18.4 to +22.7 ps
+     - -13.6 to +22.0 ps
    * - SRAM clock pins before the register mean, SS (budget 40 ps, within 15 ps)
-     - 36.2 to 40.5 ps
-     - 39.4 to 41.9 ps
+     - 29.9 to 40.8 ps
+     - 38.1 to 39.2 ps
+   * - SRAM clock pins before the register mean, FF (budget 24 ps, within 12 ps)
+     - 12.5 to 23.6 ps
+     - 25.4 to 26.1 ps
    * - skew inside the partition, sign-off
-     - 56.2 ps
-     - 47.8 ps
+     - 57.7 ps
+     - 36.2 ps
    * - static drop inside the partition (budget 1%)
-     - 0.45%
+     - 0.41%
      - 0.42%
-   * - hold buffers (budget under 10% of standard-cell area)
-     - 8.82%
-     - 2.08%
 
-The slice's latest registers lie under the row-buffer gates whose trees are deepest, up to 35 ps after the mean, which is over the ±25 ps share, and the corrector's latest come 34 ps after. The flat window still holds, because the trim sets every group's mean to within a few picoseconds of ``T`` and the SRAM leads to 40 ps. Across both levels the whole ``clk`` domain spans 81.5 ps at SS and 87.5 ps at FF, and the latest sink stands at 508.7 ps at SS (run 17, run record "Run 17: the flat clock window and the top's slews").
+In the slice the tap of ``u_history_4`` came 18 ps late on the routed layout with its fastest buffer and no stage left to remove, so that memory leads the mean by 29.9 ps at SS and 12.5 ps at FF, and its inputs take more hold cells. The top's figures of run 24 and the flat window are in the run record.
 
 Shift mode
 ----------

@@ -4,9 +4,23 @@ Goldeneye-TDI is the time-delay-integration pattern feeder for one 1,024-column 
 
 ![placed top level](runs/tdi_feeder.png)
 
-This is release 1.1. Its figures come from run 18, one `make signoff` from a fresh clone with an empty build folder, on the flow of 356f3fc (runs/release_1_1.rst).
+The flow at this commit is release 1.2's and is not signed off. Its first clean build (run 23, a fresh clone at 9cb53e6) failed sign-off on setup at SS at every level, each on a port path and by 1.7 to 25.9 ps, and every other check passed. The second (run 24, at 087d381) repairs setup in the ECO and was still being judged when these notes were written (runs/release_1_2.rst). The misses stand in `signoff/pending` with their figures and causes. Release 1.1 (00bd75a, run 18) remains the signed-off release and builds from its commit: every level gave SIGNOFF PASS and every own check passed there.
 
-The design is signed off. In run 18 every level gives SIGNOFF PASS and every own check of the project passes, flat timing included: the whole `clk` domain spans 81.5 ps at SS and 87.5 ps at FF across both levels, the latest sink is 508.7 ps from the clock pin, and flat hold is met in both modes at both corners. The top's setup slack at SS is +0.2 ps, on `arr_shift_req` to its capture register, so the array's clock has almost no room to move against the feeder's (doc/integration.rst). No item is open, so the project has no `signoff/pending` list.
+Release 1.2 brings spare cells at every level, stand-alone hand-off views with `make handoff-check`, a shift pass that spends only the `func` slack that a path can spare, a clock trim for both corners, an ECO that routes every pass once, and budgets that the layouts meet. Against release 1.1:
+
+| Figure | Release 1.1 (run 18) | Run 23 |
+| --- | --- | --- |
+| `func` setup at SS on `arr_shift_req` | +0.2 ps | +115.3 ps in the ECO's timing (the top's worst setup moved to the mask outputs) |
+| shift hold at FF on `arr_shift_req` | +41.3 ps, 3 HB4 cells | +16.0 ps in the ECO's timing, one HB4 and one HB1 |
+| flat skew, SS / FF | 81.5 / 87.5 ps | 92.9 / 86.3 ps (latest sink a spare flop of the corrector at SS) |
+| flat setup at SS | +0.2 ps | -23.4 ps (mask outputs) |
+| sign-off setup at SS, slice / corrector / top | +6.2 / +9.0 / +0.2 ps | -10.2 / -1.7 / -25.9 ps |
+| hold buffers, flat / slice / corrector / top | 7.38 / 8.82 / 2.08 / 3.50% | see `runs/release_1_2.rst` |
+| spare cells, slice / corrector / top | none | 240 / 180 / 170 cells (0.88%, 1.0%, 1.2% of standard-cell area) |
+| utilization, slice / corrector | 54.30% / 53.69% | 54.46% / 53.84% |
+| synthesized cells, slice / corrector / top (sign-off) | 15,123 / 13,426 / 10,901 | 15,123 / 13,426 / 10,901 |
+| standard-cell area, slice / corrector / top (sign-off) | 3,030.1 / 1,964.8 / 1,835.9 um2 | 3,062.4 / 1,979.2 / 1,842.0 um2 |
+| top ECO, attempts of the first pass | 3 | 1 |
 
 RTL freeze is declared at a52d2c0 (RTL and simulation models). From it on, an RTL change needs a reason from a report, a review or a failing test.
 
