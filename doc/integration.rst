@@ -3,7 +3,7 @@ Integration notes
 
 The feeder is delivered as one hardened block, ``tdi_feeder``, which is placed four times on the pattern-generator die, once under each 1,024-column quarter of the pixel array. The array lies to the north of each copy and the sibling feeders to the east and west. The block contains four ``tdi_slice`` partitions and one ``dose_corrector`` partition, and its layout and netlist hold them. Its ports and registers are described in the interface specification (Interface of tdi_feeder).
 
-The figures on this page come from run 18, which built the layouts of release 1.1 (run record "Run 18: release 1.1 from a clean checkout"), and from the views that ``make handoff`` collected from its databases. In that run every level gave SIGNOFF PASS and every own check of the project passed, flat timing across the levels included.
+The figures on this page come from run 18, which built the layouts of release 1.1 (run record "Run 18: release 1.1 from a clean checkout"), and from the views that ``make handoff`` collected from its databases. In that run every level gave SIGNOFF PASS and every own check of the project passed, flat timing across the levels included. The flow of release 1.2 adds spare cells and changes the ECO and the clock trim, and its builds (runs 23 and 24) are not signed off at the top, so the figures here stay those of release 1.1 except where a section names another run.
 
 Outline and pins
 ----------------
@@ -83,7 +83,7 @@ Clocks
 
 The three clocks are asynchronous to each other. The sibling feeders need no phase relation to this one.
 
-The array ports are timed against the array's own flops, which are assumed to be clocked 450 ps after the ``clk`` edge reaches this block's ``clk`` pin, at every corner. The chip's clock tree must keep that insertion between the feeder's pin and the flops of the array quarter above it. Counted from the feeder's pin, a mask must then be valid at its port 200 ps before the next edge, and ``arr_shift_req`` arrives 1,100 ps after the edge that launched it. If the array is clocked earlier than that, the difference is taken from the mask outputs' setup margin, and if it is clocked later, from the request's. In run 18 the top's sign-off left 25.3 ps of setup slack at SS on the mask outputs and 0.2 ps on the request, so the chip may clock the array up to about 25 ps earlier than assumed, and no later.
+The array ports are timed against the array's own flops, which are assumed to be clocked 450 ps after the ``clk`` edge reaches this block's ``clk`` pin, at every corner. The chip's clock tree must keep that insertion between the feeder's pin and the flops of the array quarter above it. Counted from the feeder's pin, a mask must then be valid at its port 200 ps before the next edge, and ``arr_shift_req`` arrives 1,100 ps after the edge that launched it. If the array is clocked earlier than that, the difference is taken from the mask outputs' setup margin, and if it is clocked later, from the request's. In run 18 the top's sign-off left 25.3 ps of setup slack at SS on the mask outputs and 0.2 ps on the request, so the chip may clock the array up to about 25 ps earlier than assumed, and no later. In the builds of release 1.2 the request keeps over 100 ps of setup slack in the flow's timing, while the mask outputs miss by up to 25.9 ps at sign-off (run 23), so there the array may not be clocked earlier at all until they are closed.
 
 The clock arrivals inside the block are given in the delivered report ``clock_arrival.txt``, which ``make flat-timing`` wrote from the final netlists of all three levels and sign-off's parasitics. Its summary for run 18 is below, as the late arrival after the ``clk`` pin. Both limits are met, the insertion of 595 ps at SS and the skew of 100 ps at SS and FF.
 

@@ -60,3 +60,90 @@ Sign-off failed on setup at every level, each time on a port path and by little:
     tdi_feeder  fail output_setup/func/SS: -0.025938 ns, u_slice_0/mask_bits[198] to arr_mask[198]; 132 of 1105 endpoints miss
 
 The slice's mask register hung on a leaf that the tree had padded with two delay stages (57 ps), and its output path had been sized at placement on estimated wires. The hold passes of the ECO repair hold only, so nothing sized that path again on the routed wires. The slices also came 7 ps later inside (register mean 251.3 ps against 244.0 ps at SS) and the top aligned every group at 491 ps against 475 ps, so the array's mask ports, which are timed from the ``clk`` pin, lost about 50 ps against release 1.1. Every other check at the partitions passed, among them hold (slice +9.5 ps, corrector +12.0 ps at FF), drop (0.41% and 0.42%) and utilization (54.46% and 53.84%). Run 24 repairs setup on the extracted wires to the ECO's 15 ps margin before each func pass's hold repair. On the slice that pass took the mask outputs from -8.9 ps to +15.3 ps in the flow's own timing, with 85 cells resized.
+
+Run 24
+------
+
+Stage times, wall seconds, as for run 23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis
+     - Floorplan
+     - Global placement
+     - Placement
+     - Tree
+     - Route
+     - ECO
+     - Finish
+   * - ``tdi_slice``
+     - 22
+     - 10
+     - 107
+     - 24
+     - 53
+     - 723
+     - 677
+     - 20
+   * - ``dose_corrector``
+     - 38
+     - 8
+     - 64
+     - 18
+     - 44
+     - 463
+     - 495
+     - 15
+   * - ``tdi_feeder``
+     - 17
+     - 17
+     - 97
+     - 12
+     - 63
+     - 759
+     - 1,450
+     - 31
+
+Both partitions gave SIGNOFF PASS, every item passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tdi_slice``
+     - ``dose_corrector``
+   * - setup slack at SS
+     - +11.9 ps
+     - +17.1 ps
+   * - hold slack, worst of SS, TT and FF
+     - +10.5 ps
+     - +12.0 ps
+   * - clock skew inside the level
+     - 57.7 ps
+     - 36.2 ps
+   * - clock-pin slew at TT, worst (limit 60 ps)
+     - 50.6 ps
+     - 23.7 ps
+   * - static drop, worst rail
+     - 0.41%
+     - 0.42%
+   * - utilization (54%, within half a point)
+     - 54.47%
+     - 53.84%
+   * - standard-cell area
+     - 3,064.8 um2
+     - 1,979.5 um2
+   * - spare cells
+     - 240 (24 groups)
+     - 180 (18 groups)
+
+The slice's first ECO pass repaired its mask outputs from -8.9 ps to +15.3 ps in the flow's timing, resizing 85 cells.
+
+The top did not recover. After its route its registers came at 528.3 ps at SS with the root chain's fastest buffer, against 479.3 ps at the tree stage (run 23: 470.4 ps at the tree, 491.5 ps after the route), and the trim aligned every partition to that. The window estimate of the trim read 558 ps, which means that one of the top's own sinks has an arrival near zero, and the setup repair of the first pass resized 1,482 cells on the mask outputs without closing them. After the third pass the flow read -13.2 ps on ``arr_mask[763]``, with the common time at 540 ps. Neither the cause of the late top tree nor the sink behind the estimate was found before these notes were written, and the top's own ``signoff run`` of run 24 was still running.
+
+What was not run
+----------------
+
+``signoff run --release``, ``make handoff`` and ``make handoff-check`` were not run on either build, because no build signed off every level and the session's time ran out. The hand-off scripts were run on release 1.1's databases (run record "Hand-off views that stand alone").

@@ -512,8 +512,76 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's function
      - not read
      - not read
      - :doc:`request_margin`
+   * - 23
+     - ``tdi_slice``
+     - routed, GDS, sign-off FAIL
+     - -10.2 (sign-off)
+     - -35.8
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 3,062 cells
+     - 54.46%
+     - :doc:`release_1_2`
+   * - 23
+     - ``dose_corrector``
+     - routed, GDS, sign-off FAIL
+     - -1.7 (sign-off)
+     - -1.7
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 1,979 cells
+     - 53.84%
+     - :doc:`release_1_2`
+   * - 23
+     - ``tdi_feeder``
+     - routed, GDS, sign-off FAIL
+     - -25.9 (sign-off)
+     - -1,085
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 1,842 cells
+     - 
+     - :doc:`release_1_2`
+   * - 24
+     - ``tdi_slice``
+     - routed, GDS, sign-off PASS
+     - +11.9 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - 3,065 cells
+     - 54.47%
+     - :doc:`release_1_2`
+   * - 24
+     - ``dose_corrector``
+     - routed, GDS, sign-off PASS
+     - +17.1 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 1,980 cells
+     - 53.84%
+     - :doc:`release_1_2`
+   * - 24
+     - ``tdi_feeder``
+     - routed, GDS, judged after these notes
+     - -13.2 (ECO's own)
+     - not read
+     - +12.1 (ECO's own)
+     - 0
+     - 0
+     - not read
+     - 
+     - :doc:`release_1_2`
 
 Run 20 placed every level of release 1.1 again with spare cells and took the slice through its tree (run record "Spare cells at every level"). Runs 21 and 22 rebuilt the top's ECO, and in run 22 its placement and tree too, with the partitions' views of release 1.1, for the request's margin and the clock window at both corners (run record "Request margin and clock corners"). Only sign-off's timing groups judged them.
+
+Runs 23 and 24 are ``make signoff`` from fresh clones on the flow of release 1.2 (run record "Runs 23 and 24: release 1.2 from a clean checkout"). Their area column gives standard-cell area in um2.
 
 Run 19 ran the hold ECO of every level again on the routed databases of release 1.1, with the nets whose wires are cut on their own pins routed again, and every pass routed in one attempt (run record "Top ECO: wire cuts on scan pins stopped the detailed route").
 

@@ -4,29 +4,30 @@ Goldeneye-TDI is the time-delay-integration pattern feeder for one 1,024-column 
 
 ![placed top level](runs/tdi_feeder.png)
 
-The flow at this commit is release 1.2's and is not signed off. Its first clean build (run 23, a fresh clone at 9cb53e6) failed sign-off on setup at SS at every level, each on a port path and by 1.7 to 25.9 ps, and every other check passed. The second (run 24, at 087d381) repairs setup in the ECO and was still being judged when these notes were written (runs/release_1_2.rst). The misses stand in `signoff/pending` with their figures and causes. Release 1.1 (00bd75a, run 18) remains the signed-off release and builds from its commit: every level gave SIGNOFF PASS and every own check passed there.
+The flow at this commit is release 1.2's, and it is not signed off. Release 1.1 (00bd75a, run 18) remains the signed-off release and builds from its commit: every level gave SIGNOFF PASS there and every own check passed. Release 1.2 was built twice from fresh clones (runs/release_1_2.rst). Run 23, at 9cb53e6, failed sign-off setup at SS at every level, each time on a port path (slice -10.2 ps, corrector -1.7 ps, top -25.9 ps), and passed every other check. Run 24, at 087d381, adds a setup repair to the ECO: both partitions gave SIGNOFF PASS, while the top's tree came 49 ps later after its route than at the tree stage and its mask outputs still read -13.2 ps in the flow's timing. The top's misses stand in `signoff/pending` with their figures and causes. `signoff run --release`, `make handoff` and `make handoff-check` were not run on either build.
 
-Release 1.2 brings spare cells at every level, stand-alone hand-off views with `make handoff-check`, a shift pass that spends only the `func` slack that a path can spare, a clock trim for both corners, an ECO that routes every pass once, and budgets that the layouts meet. Against release 1.1:
+Release 1.2 brings spare cells at every level, stand-alone hand-off views with `make handoff-check`, a shift pass that spends only the `func` slack that a path can spare, a clock trim for both corners, an ECO that routes every pass once and repairs setup, and register shares that the partitions' layouts meet. Against release 1.1:
 
-| Figure | Release 1.1 (run 18) | Run 23 |
+| Figure | Release 1.1 (run 18) | Release 1.2 builds |
 | --- | --- | --- |
-| `func` setup at SS on `arr_shift_req` | +0.2 ps | +115.3 ps in the ECO's timing (the top's worst setup moved to the mask outputs) |
-| shift hold at FF on `arr_shift_req` | +41.3 ps, 3 HB4 cells | +16.0 ps in the ECO's timing, one HB4 and one HB1 |
-| flat skew, SS / FF | 81.5 / 87.5 ps | 92.9 / 86.3 ps (latest sink a spare flop of the corrector at SS) |
-| flat setup at SS | +0.2 ps | -23.4 ps (mask outputs) |
-| sign-off setup at SS, slice / corrector / top | +6.2 / +9.0 / +0.2 ps | -10.2 / -1.7 / -25.9 ps |
-| hold buffers, flat / slice / corrector / top | 7.38 / 8.82 / 2.08 / 3.50% | see `runs/release_1_2.rst` |
-| spare cells, slice / corrector / top | none | 240 / 180 / 170 cells (0.88%, 1.0%, 1.2% of standard-cell area) |
-| utilization, slice / corrector | 54.30% / 53.69% | 54.46% / 53.84% |
-| synthesized cells, slice / corrector / top (sign-off) | 15,123 / 13,426 / 10,901 | 15,123 / 13,426 / 10,901 |
-| standard-cell area, slice / corrector / top (sign-off) | 3,030.1 / 1,964.8 / 1,835.9 um2 | 3,062.4 / 1,979.2 / 1,842.0 um2 |
-| top ECO, attempts of the first pass | 3 | 1 |
+| `func` setup at SS on `arr_shift_req` | +0.2 ps | +115.3 ps (run 23) and +126.0 ps (run 24) in the ECO's timing, no longer the top's worst path |
+| shift hold at FF on `arr_shift_req` | +41.3 ps with 3 HB4 cells | +16.0 and +15.7 ps with two cells sized to the `func` slack (runs 23, 24, ECO's timing) |
+| flat skew, SS / FF | 81.5 / 87.5 ps | 92.9 / 86.3 ps (run 23; a spare flop of the corrector is the latest sink at SS) |
+| flat setup at SS | +0.2 ps | -23.4 ps on the mask outputs (run 23) |
+| sign-off setup at SS, slice / corrector / top | +6.2 / +9.0 / +0.2 ps | +11.9 / +17.1 ps (run 24), top -25.9 ps (run 23) |
+| hold buffers, flat / slice / corrector / top | 7.38 / 8.82 / 2.08 / 3.50% | 7.43 / 9.00 / 1.70 / 3.11% (run 23) |
+| shift cells on functional inputs at the top | counted as partition ports (302) | listed as their own cause (about 300, on `link_data`) |
+| spare cells, slice / corrector / top | none | 240 / 180 / 170 cells, 0.88 / 1.0 / 1.2% of standard-cell area |
+| utilization, slice / corrector | 54.30% / 53.69% | 54.47% / 53.84% (run 24) |
+| standard-cell area, slice / corrector / top (sign-off) | 3,030.1 / 1,964.8 / 1,835.9 um2 | 3,064.8 / 1,979.5 um2 (run 24), 1,842.0 um2 (run 23) |
+| synthesized cells, slice / corrector / top | 15,123 / 13,426 / 10,901 | the same |
+| top ECO, attempts of the first pass | 3 | 1 (runs 19 to 24) |
 
 RTL freeze is declared at a52d2c0 (RTL and simulation models). From it on, an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run 18 unless a row says otherwise. Sign-off figures come from `signoff run` of the level, with its own extraction. The SRAM and regfile timing views are typical only, so every path through a macro, and the power and drop that rest on the macros, are estimates.
+The table below is release 1.1's: figures are from run 18 unless a row says otherwise. Sign-off figures come from `signoff run` of the level, with its own extraction. The SRAM and regfile timing views are typical only, so every path through a macro, and the power and drop that rest on the macros, are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
