@@ -141,7 +141,12 @@ Both partitions gave SIGNOFF PASS, every item passed:
 
 The slice's first ECO pass repaired its mask outputs from -8.9 ps to +15.3 ps in the flow's timing, resizing 85 cells.
 
-The top did not recover. After its route its registers came at 528.3 ps at SS with the root chain's fastest buffer, against 479.3 ps at the tree stage (run 23: 470.4 ps at the tree, 491.5 ps after the route), and the trim aligned every partition to that. The window estimate of the trim read 558 ps, which means that one of the top's own sinks has an arrival near zero, and the setup repair of the first pass resized 1,482 cells on the mask outputs without closing them. After the third pass the flow read -13.2 ps on ``arr_mask[763]``, with the common time at 540 ps. Neither the cause of the late top tree nor the sink behind the estimate was found before these notes were written, and the top's own ``signoff run`` of run 24 was still running.
+The top did not recover. After its route its registers came at 528.3 ps at SS with the root chain's fastest buffer, against 479.3 ps at the tree stage (run 23: 470.4 ps at the tree, 491.5 ps after the route), and the trim aligned every partition to that. The window estimate of the trim read 558 ps, which means that one of the top's own sinks has an arrival near zero, and the setup repair of the first pass resized 1,482 cells on the mask outputs without closing them. After the third pass the flow read -13.2 ps on ``arr_mask[763]``, with the common time at 540 ps. The sink behind the estimate is ``u_gearbox.chunk_data[151]``, at the south edge, whose clock arrives at 1,045.8 ps at SS on the routed top, with its neighbours of ``chunk_data`` at 599 to 604 ps. Its leaf had been split as too long (``repair_clock_leaves``), and the split buffer ``clknet_leaf_1_clk_split_12`` stands at the mean of its two members, 126 um north of the register::
+
+    net clknet_leaf_1_clk_split_12_clock loads 2 driver clknet_leaf_1_clk_split_12 BUFx6f_ASAP7_75t_L (241.596, 133.110)
+    net clknet_leaf_1_clk loads 14 driver clkbuf_leaf_1_clk BUFx12f_ASAP7_75t_L (234.900, 6.480)
+
+The other member was the request register beside its pin at the north edge, which the tree builder had put on the same leaf and which then moved to a tap of its own, leaving the gearbox register alone behind a 126 um wire. The capture registers of pin-timed inputs should be taken off the tree before it is built, as the memory clock pins are. That fix was not made in this session.
 
 What was not run
 ----------------

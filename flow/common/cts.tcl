@@ -32,6 +32,30 @@ foreach inst [$block getInsts] {
     }
 }
 
+# capture registers off the tree
+# A register that captures an input timed against the clock pin stands
+# beside its pin, away from the tree, and gets a tap of its own once the
+# tree stands. Left on the tree, the top's request register shared a leaf
+# with a gearbox register 250 um south, and when it moved to its tap the
+# leaf's split buffer stayed midway, 126 um from the register left on it.
+set capture_cells [dict create]
+foreach pattern $pin_timed_ports {
+    foreach port [get_ports -quiet $pattern] {
+        if {[get_property $port direction] ne "input"} continue
+        foreach cell [get_fanout -from $port -endpoints_only -flat -only_cells] {
+            set inst [sta::sta_to_db_inst $cell]
+            set clock_pin [lindex [get_pins -of_objects $cell -filter "is_clock"] 0]
+            set term [$inst findITerm [get_property $clock_pin lib_pin_name]]
+            set clock_port [lindex [[$term getNet] getBTerms] 0]
+            if {$clock_port eq ""} {
+                error "clock pin of [$inst getName] is not driven by a port"
+            }
+            dict set capture_cells [get_full_name $cell] [list $term [$clock_port getName]]
+            $term disconnect
+        }
+    }
+}
+
 # clock wires
 set_clock_wire_rc $clock_estimate_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
@@ -386,22 +410,11 @@ foreach memory_pin $memory_pins {
 }
 
 # capture registers of ports timed against the clock pin
-# Such a register stands beside its pin, away from the tree, and sign-off
-# holds it to the mean arrival of the other port registers. It hangs on a
-# tap buffer of its own, aimed at the mean of the registers less the
+# Sign-off holds such a register to the mean arrival of the other port
+# registers. Its tap is aimed at the mean of the registers less the
 # level's capture lead.
-set capture_cells {}
-foreach pattern $pin_timed_ports {
-    foreach port [get_ports -quiet $pattern] {
-        if {[get_property $port direction] ne "input"} continue
-        foreach cell [get_fanout -from $port -endpoints_only -flat -only_cells] {
-            dict set capture_cells [get_full_name $cell] 1
-        }
-    }
-}
-foreach name [dict keys $capture_cells] {
-    set clock_pin [lindex [get_pins -of_objects [get_cells $name] -filter "is_clock"] 0]
-    set clock_port [clock_of $clock_pin]
+dict for {name entry} $capture_cells {
+    lassign $entry term clock_port
     if {![dict exists $tap_drivers $clock_port]} {
         error "no tap of $clock_port for $name"
     }
@@ -412,8 +425,7 @@ foreach name [dict keys $capture_cells] {
         lappend register_arrivals [arrival $pin]
     }
     set target [expr {[mean $register_arrivals] - $capture_tap_lead}]
-    set inst [sta::sta_to_db_inst [get_cells $name]]
-    set term [$inst findITerm [get_property $clock_pin lib_pin_name]]
+    set inst [$term getInst]
     lassign [$inst getLocation] x y
     set tap_net [nearest_tap $clock_port $target $x $y $tap_delay]
     set buffer [new_tap [$inst getName]_clock $term $tap_net]
