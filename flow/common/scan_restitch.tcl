@@ -146,7 +146,10 @@ proc restitch_chains {} {
                 dict set followers [$leader getName] $flop
                 continue
             }
-            dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+            # a register off the tree, as a capture register is until its
+            # tap is built, is a leaf of its own
+            set clock_net [[$flop findITerm CLK] getNet]
+            dict lappend leaves [expr {$clock_net eq "NULL" ? [$flop getName] : [$clock_net getName]}] $flop
         }
 
         # leaves in a walk from the chain's first register, and the
