@@ -146,9 +146,69 @@ The top did not recover. After its route its registers came at 528.3 ps at SS wi
     net clknet_leaf_1_clk_split_12_clock loads 2 driver clknet_leaf_1_clk_split_12 BUFx6f_ASAP7_75t_L (241.596, 133.110)
     net clknet_leaf_1_clk loads 14 driver clkbuf_leaf_1_clk BUFx12f_ASAP7_75t_L (234.900, 6.480)
 
-The other member was the request register beside its pin at the north edge, which the tree builder had put on the same leaf and which then moved to a tap of its own, leaving the gearbox register alone behind a 126 um wire. The capture registers of pin-timed inputs should be taken off the tree before it is built, as the memory clock pins are. That fix was not made in this session.
+The other member was the request register beside its pin at the north edge, which the tree builder had put on the same leaf and which then moved to a tap of its own, leaving the gearbox register alone behind a 126 um wire. The top's own ``signoff run`` of run 24 then failed on that one register and on the mask outputs::
+
+    fail slew/func/SS: 2 pins over; worst u_gearbox.chunk_data[151]$_SDFFCE_PP0P_/CLK 0.7271 ns (at most 0.32)
+    fail setup/func/SS: -0.055012 ns, u_gearbox.position[1]$_SDFFE_PP0P_/QN to u_gearbox.chunk_data[151]$_SDFFCE_PP0P_/D
+    fail output_setup/func/SS: -0.018203 ns, u_slice_0/mask_bits[251] to arr_mask[251]; 229 of 1105 endpoints miss
+    fail pulse_width/func/SS: -0.28114 ns, u_gearbox.chunk_data[151]$_SDFFCE_PP0P_/CLK
+
+The capture registers of pin-timed inputs are now taken off the tree before it is built, as the memory clock pins are, and hung on their taps afterwards (aed8caf, with 89eb113 for the scan restitch, which met a register without a clock net).
 
 What was not run
 ----------------
 
-``signoff run --release``, ``make handoff`` and ``make handoff-check`` were not run on either build, because no build signed off every level and the session's time ran out. The hand-off scripts were run on release 1.1's databases (run record "Hand-off views that stand alone").
+``signoff run --release``, ``make handoff`` and ``make handoff-check`` were not run on any of these builds, because no build signed off every level and the session's time ran out. The hand-off scripts were run on release 1.1's databases (run record "Hand-off views that stand alone").
+
+Run 25: the top from its tree with the capture register off the tree
+--------------------------------------------------------------------
+
+Run 25 rebuilt the top alone from its placement of run 24, at 89eb113, with run 24's partition views and 12 threads, through the tree, route, ECO and finish, and was judged by ``signoff run --only timing`` and ``make flat-timing``. It is a working-build run, not a release: the other sign-off checks were not run on it.
+
+Off the tree, the request register no longer drew the top's tree to the north edge. The top's registers came at 245.3 ps at the tree stage against 366.4 ps in run 24, and at 481.5 ps at SS and 301.7 ps at FF after the route, as close as the partitions' feeds to the corners' ratio, so the trim's window estimate read 80.4 ps at SS and 71.1 ps at FF. The request's tap now starts among the clock port's delay stages at the south edge and came 23 ps late at SS, and the shift pass gave the request three cells (HB4, HB4, HB1) and left it 53.9 ps of ``func`` setup in the ECO's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Release 1.1 (run 18)
+     - Run 23
+     - Run 24
+     - Run 25
+   * - worst setup at SS, sign-off
+     - +0.2 ps (``arr_shift_req``)
+     - -25.9 ps (``arr_mask``)
+     - -55.0 ps (``chunk_data[151]``), ``arr_mask`` -18.2 ps
+     - +13.4 ps (``arr_mask``)
+   * - ``arr_shift_req`` at SS, sign-off
+     - +0.2 ps
+     - not the worst path
+     - not the worst path
+     - +51.0 ps
+   * - worst hold, sign-off
+     - +12.0 ps
+     - +9.9 ps
+     - passed
+     - +11.9 ps
+   * - flat skew SS / FF
+     - 81.5 / 87.5 ps
+     - 92.9 / 86.3 ps
+     - not run
+     - 88.7 / 72.6 ps
+   * - flat insertion at SS
+     - 508.7 ps
+     - 562.7 ps
+     - not run
+     - 530.9 ps
+   * - flat setup SS, hold FF
+     - +0.2, +6.5 ps
+     - -23.4, +12.0 ps
+     - not run
+     - +15.9, +11.9 ps
+   * - hold buffers, top / flat
+     - 3.50 / 7.38%
+     - 3.11 / 7.43%
+     - not run
+     - 3.08 / 7.46%, of which 300 cells (30.5 um2) are shift cells on functional inputs
+
+The one failure of run 25's timing groups is the slew at the input of the request tap's repeater, 479 ps against 320 ps at every corner: the tap's first buffer drives about 250 um of wire with nothing between. That item stands in ``signoff/pending``. A clean ``make signoff`` of this flow has not been run.

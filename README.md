@@ -4,18 +4,18 @@ Goldeneye-TDI is the time-delay-integration pattern feeder for one 1,024-column 
 
 ![placed top level](runs/tdi_feeder.png)
 
-The flow at this commit is release 1.2's, and it is not signed off. Release 1.1 (00bd75a, run 18) remains the signed-off release and builds from its commit: every level gave SIGNOFF PASS there and every own check passed. Release 1.2 was built twice from fresh clones (runs/release_1_2.rst). Run 23, at 9cb53e6, failed sign-off setup at SS at every level, each time on a port path (slice -10.2 ps, corrector -1.7 ps, top -25.9 ps), and passed every other check. Run 24, at 087d381, adds a setup repair to the ECO: both partitions gave SIGNOFF PASS, while the top's tree came 49 ps later after its route than at the tree stage and its mask outputs still read -13.2 ps in the flow's timing. The top's misses stand in `signoff/pending` with their figures and causes. `signoff run --release`, `make handoff` and `make handoff-check` were not run on either build.
+The flow at this commit is release 1.2's, and it is not signed off. Release 1.1 (00bd75a, run 18) remains the signed-off release and builds from its commit: every level gave SIGNOFF PASS there and every own check passed. Release 1.2 was built twice from fresh clones (runs/release_1_2.rst). Run 23, at 9cb53e6, failed sign-off setup at SS at every level, each time on a port path (slice -10.2 ps, corrector -1.7 ps, top -25.9 ps), and passed every other check. Run 24, at 087d381, adds a setup repair to the ECO: both partitions gave SIGNOFF PASS, while the top failed on one gearbox register whose leaf the request register had pulled 126 um north, and on its mask outputs (-18.2 ps). With the request register taken off the tree before it is built, run 25 rebuilt the top alone from its tree on run 24's partitions (89eb113): its timing groups passed but for one clock-tap slew (479 ps against 320 ps), which stands in `signoff/pending`, and flat timing passed at both corners. No clean `make signoff` of this flow has been run, and `signoff run --release`, `make handoff` and `make handoff-check` were not run on any of these builds.
 
 Release 1.2 brings spare cells at every level, stand-alone hand-off views with `make handoff-check`, a shift pass that spends only the `func` slack that a path can spare, a clock trim for both corners, an ECO that routes every pass once and repairs setup, and register shares that the partitions' layouts meet. Against release 1.1:
 
 | Figure | Release 1.1 (run 18) | Release 1.2 builds |
 | --- | --- | --- |
-| `func` setup at SS on `arr_shift_req` | +0.2 ps | +115.3 ps (run 23) and +126.0 ps (run 24) in the ECO's timing, no longer the top's worst path |
-| shift hold at FF on `arr_shift_req` | +41.3 ps with 3 HB4 cells | +16.0 and +15.7 ps with two cells sized to the `func` slack (runs 23, 24, ECO's timing) |
-| flat skew, SS / FF | 81.5 / 87.5 ps | 92.9 / 86.3 ps (run 23; a spare flop of the corrector is the latest sink at SS) |
-| flat setup at SS | +0.2 ps | -23.4 ps on the mask outputs (run 23) |
-| sign-off setup at SS, slice / corrector / top | +6.2 / +9.0 / +0.2 ps | +11.9 / +17.1 ps (run 24), top -25.9 ps (run 23) |
-| hold buffers, flat / slice / corrector / top | 7.38 / 8.82 / 2.08 / 3.50% | 7.43 / 9.00 / 1.70 / 3.11% (run 23) |
+| `func` setup at SS on `arr_shift_req` | +0.2 ps | +51.0 ps (run 25, sign-off timing) |
+| shift hold at FF on `arr_shift_req` | +41.3 ps with 3 HB4 cells | met, with cells sized to the `func` slack (runs 23 to 25) |
+| flat skew, SS / FF | 81.5 / 87.5 ps | 88.7 / 72.6 ps (run 25) |
+| flat setup at SS, hold at FF, insertion | +0.2 ps, +6.5 ps, 508.7 ps | +15.9 ps, +11.9 ps, 530.9 ps (run 25) |
+| sign-off setup at SS, slice / corrector / top | +6.2 / +9.0 / +0.2 ps | +11.9 / +17.1 ps (run 24), top +13.4 ps (run 25) |
+| hold buffers, flat / top | 7.38 / 3.50% | 7.46 / 3.08% (run 25 on run 24's partitions) |
 | shift cells on functional inputs at the top | counted as partition ports (302) | listed as their own cause (about 300, on `link_data`) |
 | spare cells, slice / corrector / top | none | 240 / 180 / 170 cells, 0.88 / 1.0 / 1.2% of standard-cell area |
 | utilization, slice / corrector | 54.30% / 53.69% | 54.47% / 53.84% (run 24) |
