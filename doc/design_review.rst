@@ -136,7 +136,7 @@ The design was checked by working concrete cases through it, cycle by cycle or w
      - Release 1.1 read ``arr_shift_req`` to its register at +0.2 ps of ``func`` setup at SS. The ECO's shift pass, which times setup against 10 ns, put three ``HB4`` cells (236 ps at SS) on the path, because the register stood beside its pin, 275 um from the top's tree, on an unshared clock wire that came 54 ps after the mean register at FF.
      - serious
      - The register is placed among its loads and leads the mean by 20 ps on a tap of its own. A pass in another mode leaves out every endpoint under the ECO's ``func`` setup margin, and its cells are named ``shift_*`` and counted by cause.
-     - runs 23 and 24: two cells on the request left +115.3 and +126.0 ps of ``func`` setup at SS and about 16 ps of shift hold at FF in the ECO's timing, and sign-off hold passed at every corner of the top in run 23 (run records "Request margin and clock corners" and "Runs 23 and 24: release 1.2 from a clean checkout")
+     - runs 23 and 24: two cells on the request left +115.3 and +126.0 ps of ``func`` setup at SS and about 16 ps of shift hold at FF in the ECO's timing, and sign-off hold passed at every corner of the top in run 23 (run records "Request margin and clock corners" and "Runs 23 to 25: the builds of release 1.2")
    * - H2
      - The hand-off SDCs sourced the sign-off installation and computed port delays from the layout, the top's abstract left 1.08 um of its east edge open to a parent router, the partition models had an area without its semicolon and not the footprint, no ``shift`` model was delivered, the two SPEF files were identical, and the arrival report missed the FIFO's write clock pins.
      - serious

@@ -1,5 +1,5 @@
-Runs 23 and 24: release 1.2 from a clean checkout
-=================================================
+Runs 23 to 25: the builds of release 1.2
+========================================
 
 Each run is one ``make -j2 THREADS=7 signoff`` in a fresh clone with an empty build folder, with nothing committed to the clone while it built. Run 23 started at 9cb53e6, the first flow with spare cells, the request guard of the shift pass, the trim for both corners, the ECO's cut-wire clearing and the new views. Run 24 started at 087d381, which adds a setup repair to the ECO's func passes. An earlier start at c0a275e was stopped in the top's route: spare flops in the channels between slices had widened the top's tree, which aligned every group at 600 ps, and 9cb53e6 keeps spares among registers (run record "Request margin and clock corners" and the integration notes, section Spare cells).
 

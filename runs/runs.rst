@@ -592,7 +592,7 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's function
 
 Run 20 placed every level of release 1.1 again with spare cells and took the slice through its tree (run record "Spare cells at every level"). Runs 21 and 22 rebuilt the top's ECO, and in run 22 its placement and tree too, with the partitions' views of release 1.1, for the request's margin and the clock window at both corners (run record "Request margin and clock corners"). Only sign-off's timing groups judged them.
 
-Runs 23 and 24 are ``make signoff`` from fresh clones on the flow of release 1.2, and run 25 rebuilt the top alone from its tree on run 24's partitions (run record "Runs 23 and 24: release 1.2 from a clean checkout"). Their area column gives standard-cell area in um2.
+Runs 23 and 24 are ``make signoff`` from fresh clones on the flow of release 1.2, and run 25 rebuilt the top alone from its tree on run 24's partitions (run record "Runs 23 to 25: the builds of release 1.2"). Their area column gives standard-cell area in um2.
 
 Run 19 ran the hold ECO of every level again on the routed databases of release 1.1, with the nets whose wires are cut on their own pins routed again, and every pass routed in one attempt (run record "Top ECO: wire cuts on scan pins stopped the detailed route").
 
