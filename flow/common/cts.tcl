@@ -73,6 +73,7 @@ set_propagated_clock [all_clocks]
 
 # registers on far branches, on trunks and on long leaves
 source flow/common/clock_leaves.tcl
+source flow/common/partition_feeds.tcl
 set clock_sink_reach 60
 move_far_registers $clock_sink_reach
 repair_clock_leaves
@@ -199,6 +200,37 @@ proc new_tap {name term tap_net} {
     [$tail findITerm Y] connect $sink_net
     $term connect $sink_net
     return $head
+}
+
+# A tap wire longer than tap_repeat_length gets a repeater every
+# tap_repeat_spacing um, on the path that the partition feeds take around
+# partitions and macros. On the top, the capture register's tap ran
+# 258 um from the clock port's delay stages at the south edge to its
+# repeater beside the register at the north edge, and that repeater's
+# input read a 479 ps slew at SS against the 320 ps limit. Returns the
+# repeaters added.
+proc repeat_tap_wire {head} {
+    global block dbu
+    set name [$head getName]
+    set tail [$block findInst ${name}_repeater]
+    lassign [$head getLocation] head_x head_y
+    lassign [$tail getLocation] tail_x tail_y
+    set length [expr {double(abs($tail_x - $head_x) + abs($tail_y - $head_y)) / $dbu}]
+    if {$length <= $::tap_repeat_length} {
+        return 0
+    }
+    set sites [lrange [repeater_sites [feed_path $head_x $head_y $tail_x $tail_y] $::tap_repeat_spacing] 1 end-1]
+    set input [$tail findITerm A]
+    set net [$input getNet]
+    set index 0
+    foreach site $sites {
+        set net [new_buffer ${name}_hop_$index $::tap_buffer {*}$site $net]
+        incr index
+    }
+    $input disconnect
+    $input connect $net
+    puts [format "cts: %s drives %.1f um over %d repeaters" $name $length $index]
+    return $index
 }
 
 # The buffer's own delay is taken from its measured delay, less the wire
@@ -442,6 +474,14 @@ foreach pass {1 2} {
     detailed_placement
     estimate_parasitics -placement
 }
+set repeaters 0
+foreach tap $taps {
+    incr repeaters [repeat_tap_wire [lindex $tap 0]]
+}
+if {$repeaters} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 puts "cts: [pad_taps $taps] delay stages in front of the memory and capture taps"
 foreach tap $taps {
     lassign $tap buffer target clock_port
@@ -452,7 +492,6 @@ foreach tap $taps {
 
 # partition clock feeds
 if {[llength $partition_pins]} {
-    source flow/common/partition_feeds.tcl
     build_partition_feeds clk $partition_pins
 }
 

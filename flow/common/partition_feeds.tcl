@@ -70,11 +70,14 @@ proc feed_path {port_x port_y pin_x pin_y} {
     return [list [list $port_x $lane_y] [list $column_x $lane_y] [list $column_x $channel_y] [list $pin_x $channel_y]]
 }
 
-# repeater sites every feed_spacing along a path, the first at its start
-# so that the clock port drives short wires only
-proc repeater_sites {points} {
+# repeater sites every feed_spacing, or the spacing given, along a path,
+# the first at its start so that the clock port drives short wires only
+proc repeater_sites {points {spacing ""}} {
     global dbu feed_spacing
-    set step [expr {$feed_spacing * $dbu}]
+    if {$spacing eq ""} {
+        set spacing $feed_spacing
+    }
+    set step [expr {$spacing * $dbu}]
     set sites [list [lindex $points 0]]
     set carried 0.0
     lassign [lindex $points 0] x y

@@ -21,6 +21,14 @@ set tap_late_weight 3.0
 set tap_pad_limit 8
 set tap_tolerance 8
 
+# A tap wire longer than this, in um, gets a repeater every
+# tap_repeat_spacing um, on a path that keeps feed_clearance um from
+# partitions and macros. The partitions' longest tap wires, to memory
+# clock pins, ran 106 um (run 24) and met the slew limit.
+set tap_repeat_length 150
+set tap_repeat_spacing 80
+set feed_clearance 4.0
+
 # SRAM clock pins lead the mean of the registers that launch their inputs
 # by this much at the slow corner, in ps, about 24 ps at the fast corner.
 # The macro's 50 ps hold time does not shrink there, but on the routed

@@ -85,7 +85,6 @@ lappend routing_adjustments M7 0.15
 # with delay stages where a feed or the top's tree arrives early
 set feed_buffer BUFx12f_ASAP7_75t_L
 set feed_spacing 60.0
-set feed_clearance 4.0
 set feed_tolerance 5.0
 set feed_stage_limit 24
 
