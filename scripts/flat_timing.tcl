@@ -132,16 +132,8 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set process [dict get {slow SS fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach vt {L SL} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
-    foreach group {AO OA SIMPLE} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_211120.lib.gz
-    }
-}
-foreach memory $memories {
-    read_liberty $platform/lib/NLDM/$memory.lib
-}
+source [file join [file dirname [info script]] kit_liberty.tcl]
+read_kit_liberty $platform $process $memories
 
 # the partitions are linked as netlists, not as their abstracts
 foreach netlist $netlists {

@@ -25,16 +25,8 @@ set process [dict get {slow SS fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # kit libraries of the corner
-foreach vt {L SL} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
-    foreach group {AO OA SIMPLE} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_211120.lib.gz
-    }
-}
-foreach memory {fakeram7_64x256 fakeregfile_32x46} {
-    read_liberty $platform/lib/NLDM/$memory.lib
-}
+source [file join [file dirname [info script]] kit_liberty.tcl]
+read_kit_liberty $platform $process {fakeram7_64x256 fakeregfile_32x46}
 
 # the partitions' models of the mode
 if {$level eq "tdi_feeder"} {

@@ -111,6 +111,23 @@ if {[llength $samples] < $spare_groups} {
     error "[llength $samples] places for $spare_groups spare groups"
 }
 
+# index of the point of a list nearest (x, y), the first among equals
+proc nearest_index {points x y} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach point $points {
+        lassign $point point_x point_y
+        set distance [expr {double($x - $point_x) ** 2 + double($y - $point_y) ** 2}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
 # Group centres by k-means over the sample points, which spreads them
 # evenly over the free rows.
 set centers {}
@@ -121,18 +138,7 @@ for {set round 0} {$round < 20} {incr round} {
     set sums [lrepeat $spare_groups {0 0 0}]
     foreach point $samples {
         lassign $point x y
-        set best 0
-        set best_distance 1e30
-        set group 0
-        foreach center $centers {
-            lassign $center center_x center_y
-            set distance [expr {double($x - $center_x) ** 2 + double($y - $center_y) ** 2}]
-            if {$distance < $best_distance} {
-                set best $group
-                set best_distance $distance
-            }
-            incr group
-        }
+        set best [nearest_index $centers $x $y]
         lassign [lindex $sums $best] sum_x sum_y count
         lset sums $best [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
     }
@@ -147,18 +153,7 @@ for {set round 0} {$round < 20} {incr round} {
 # each centre on its nearest place, which a centre between two clusters
 # of registers would miss
 set centers [lmap center $centers {
-    lassign $center center_x center_y
-    set best [lindex $samples 0]
-    set best_distance 1e30
-    foreach point $samples {
-        lassign $point x y
-        set distance [expr {double($x - $center_x) ** 2 + double($y - $center_y) ** 2}]
-        if {$distance < $best_distance} {
-            set best $point
-            set best_distance $distance
-        }
-    }
-    set best
+    lindex $samples [nearest_index $samples {*}$center]
 }]
 
 # The free slot nearest each centre, on a site of a row, clear of fixed
