@@ -440,29 +440,6 @@ foreach memory_pin $memory_pins {
     set buffer [new_tap ${name}_${pin_name} [$inst findITerm $pin_name] $tap_net]
     lappend taps [list $buffer $target $clock_port]
 }
-
-# capture registers of ports timed against the clock pin
-# Sign-off holds such a register to the mean arrival of the other port
-# registers. Its tap is aimed at the mean of the registers less the
-# level's capture lead.
-dict for {name entry} $capture_cells {
-    lassign $entry term clock_port
-    if {![dict exists $tap_drivers $clock_port]} {
-        error "no tap of $clock_port for $name"
-    }
-    set register_arrivals {}
-    foreach pin [all_registers -clock_pins -clock $clock_port] {
-        if {[dict exists $capture_cells [get_full_name [get_cells -of_objects $pin]]]} continue
-        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        lappend register_arrivals [arrival $pin]
-    }
-    set target [expr {[mean $register_arrivals] - $capture_tap_lead}]
-    set inst [$term getInst]
-    lassign [$inst getLocation] x y
-    set tap_net [nearest_tap $clock_port $target $x $y $tap_delay]
-    set buffer [new_tap [$inst getName]_clock $term $tap_net]
-    lappend taps [list $buffer $target $clock_port]
-}
 detailed_placement
 estimate_parasitics -placement
 
@@ -474,25 +451,58 @@ foreach pass {1 2} {
     detailed_placement
     estimate_parasitics -placement
 }
-set repeaters 0
-foreach tap $taps {
-    incr repeaters [repeat_tap_wire [lindex $tap 0]]
+
+# Long tap wires get repeaters, and early taps delay stages in front.
+proc finish_taps {taps kind} {
+    set repeaters 0
+    foreach tap $taps {
+        incr repeaters [repeat_tap_wire [lindex $tap 0]]
+    }
+    if {$repeaters} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts "cts: [pad_taps $taps] delay stages in front of the $kind taps"
+    foreach tap $taps {
+        lassign $tap buffer target clock_port
+        set tap_net [[$buffer findITerm A] getNet]
+        puts [format "cts: %s clocks its sinks at %.1f ps, target %.1f ps, on %s at %.1f ps" [$buffer getName] \
+            [sink_arrival $buffer] $target [$tap_net getName] [driver_arrival [$tap_net getName]]]
+    }
 }
-if {$repeaters} {
-    detailed_placement
-    estimate_parasitics -placement
-}
-puts "cts: [pad_taps $taps] delay stages in front of the memory and capture taps"
-foreach tap $taps {
-    lassign $tap buffer target clock_port
-    set tap_net [[$buffer findITerm A] getNet]
-    puts [format "cts: %s clocks its sinks at %.1f ps, target %.1f ps, on %s at %.1f ps" [$buffer getName] \
-        [sink_arrival $buffer] $target [$tap_net getName] [driver_arrival [$tap_net getName]]]
-}
+finish_taps $taps memory
 
 # partition clock feeds
 if {[llength $partition_pins]} {
     build_partition_feeds clk $partition_pins
+}
+
+# capture registers of ports timed against the clock pin
+# Sign-off holds such a register to the mean arrival of the other port
+# registers. Its tap is aimed at the mean of the registers less the
+# level's capture lead, once the feeds and the root delay stand. It hangs
+# on the clock port's own net, ahead of the root delay, and delay stages
+# make up the rest: on the top the register stands alone at the north
+# edge, no tree net runs within 150 um of it, and its repeated tap wire
+# took 326 ps, which behind the root delay came 100 ps after its target.
+set capture_taps {}
+dict for {name entry} $capture_cells {
+    lassign $entry term clock_port
+    set register_arrivals {}
+    foreach pin [all_registers -clock_pins -clock $clock_port] {
+        if {[dict exists $capture_cells [get_full_name [get_cells -of_objects $pin]]]} continue
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend register_arrivals [arrival $pin]
+    }
+    set target [expr {[mean $register_arrivals] - $capture_tap_lead}]
+    set port_net [[$block findBTerm $clock_port] getNet]
+    set buffer [new_tap [[$term getInst] getName]_clock $term $port_net]
+    lappend capture_taps [list $buffer $target $clock_port]
+}
+if {[llength $capture_taps]} {
+    detailed_placement
+    estimate_parasitics -placement
+    finish_taps $capture_taps capture
 }
 
 # timing with the built tree, setup at this corner
