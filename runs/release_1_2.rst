@@ -1,4 +1,4 @@
-Runs 23 to 25: the builds of release 1.2
+Runs 23 to 28: the builds of release 1.2
 ========================================
 
 Each run is one ``make -j2 THREADS=7 signoff`` in a fresh clone with an empty build folder, with nothing committed to the clone while it built. Run 23 started at 9cb53e6, the first flow with spare cells, the request guard of the shift pass, the trim for both corners, the ECO's cut-wire clearing and the new views. Run 24 started at 087d381, which adds a setup repair to the ECO's func passes. An earlier start at c0a275e was stopped in the top's route: spare flops in the channels between slices had widened the top's tree, which aligned every group at 600 ps, and 9cb53e6 keeps spares among registers (run record "Request margin and clock corners" and the integration notes, section Spare cells).
@@ -212,3 +212,99 @@ Off the tree, the request register no longer drew the top's tree to the north ed
      - 3.08 / 7.46%, of which 300 cells (30.5 um2) are shift cells on functional inputs
 
 The one failure of run 25's timing groups is the slew at the input of the request tap's repeater, 479 ps against 320 ps at every corner: the tap's first buffer drives about 250 um of wire with nothing between. That item stands in ``signoff/pending``. A clean ``make signoff`` of this flow has not been run.
+
+Run 26: the request tap with repeaters, hung on the clock port
+--------------------------------------------------------------
+
+Run 26 rebuilt the top alone from its placement of run 24, with run 24's partition views and 8 threads, in a working build, as run 25 did. It was judged by ``signoff run --only timing``, ``make flat-timing`` and ``make hold-buffers``, and then by a full ``signoff run --record``.
+
+A tap wire longer than 150 um now gets a repeater every 80 um, on the path that the partition feeds take around partitions and macros (2add2c6). On the first start the request tap took that path around the corrector, 258 um in a straight line, over five repeaters. At the tree stage it clocked its register at 326.5 ps against a target of 223.0 ps, although it already hung on the clock port itself: the repeated path took longer than the registers' mean less the lead. The partition feeds then put every load of the port's net behind the root delay, and the tap would have come about 100 ps after its target, so that start was stopped in the route. No tree net runs within 150 um of the register. At 728722e the capture tap is built after the feeds and the root delay: it hangs on the clock port's own net, ahead of the root delay, and delay stages make up the rest::
+
+    cts: u_step_sequencer.request_sample$_DFF_P__clock_tap drives 258.3 um over 5 repeaters
+    cts: 5 delay stages in front of the capture taps
+    cts: u_step_sequencer.request_sample$_DFF_P__clock_tap clocks its sinks at 423.6 ps, target 420.3 ps, on u_step_sequencer.request_sample$_DFF_P__clock_tap_pad_4_net at 142.9 ps
+
+After the route the routed trim put the tap within 1 ps of its target (``eco: ... at 384.4 ps, target 448.0 ps, 0 stages removed, 2 added, BUFx5_ASAP7_75t_L, now at 449.0 ps``). The shift pass left 1,122 endpoints under 300 ps of ``func`` setup out of repair and gave the request two delay cells::
+
+    eco: HB4xp67_ASAP7_75t_L before u_step_sequencer.request_sample$_DFF_P_/D, 72.2 ps at SS, 145.8 ps of func setup slack left, hold 4.1 ps
+    eco: HB1xp67_ASAP7_75t_L before u_step_sequencer.request_sample$_DFF_P_/D, 22.6 ps at SS, 123.2 ps of func setup slack left, hold 14.1 ps
+
+Sign-off's timing groups passed. The only failure left was the pending row of run 25, which has nothing under it any more (``nothing fails under the pending row tdi_feeder:electrical:slew/*: remove the row``). The row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Run 25
+     - Run 26
+   * - request tap at its repeater's input, slew at SS (limit 320 ps)
+     - 479 ps
+     - passes (electrical: 13 of 13 items)
+   * - ``arr_shift_req``, ``func`` setup at SS, sign-off
+     - +51.0 ps
+     - +120.3 ps
+   * - ``arr_shift_req``, shift hold at FF, sign-off
+     - met
+     - +22.6 ps
+   * - port skew of ``clk``, SS / FF (limit 50 ps)
+     - met
+     - 33.5 / 17.6 ps, the request register before the mean
+   * - worst setup at SS, worst hold, sign-off
+     - +13.4 ps, +11.9 ps
+     - +21.0 ps, +12.0 ps
+   * - flat skew SS / FF, insertion at SS
+     - 88.7 / 72.6 ps, 530.9 ps
+     - 78.4 / 68.9 ps, 523.3 ps
+   * - flat setup at SS, hold at FF (func)
+     - +15.9, +11.9 ps
+     - +23.5, +12.0 ps
+   * - hold buffers, top / flat
+     - 3.08 / 7.46%
+     - 3.00 / 7.45%, of which 299 cells (30.5 um2) are shift cells on functional inputs
+
+Run 27: the clean build of 728722e
+----------------------------------
+
+Run 27 is ``make -j2 THREADS=7 signoff`` in a fresh clone of 728722e with an empty build folder. Stage times, wall seconds, as for run 23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis
+     - Floorplan
+     - Global placement
+     - Placement
+     - Tree
+     - Route
+     - ECO
+     - Finish
+   * - ``tdi_slice``
+     - 18
+     - 9
+     - 89
+     - 20
+     - 48
+     - 711
+     - 825
+     - 29
+   * - ``dose_corrector``
+     - 30
+     - 8
+     - 56
+     - 16
+     - 42
+     - 451
+     - 507
+     - 19
+   * - ``tdi_feeder``
+     - 24
+     - 29
+     - 136
+     - 19
+     - 110
+     - 794
+     - 1,721
+     - 48
+
+The partitions came out as in run 24: the same placement figures, tree and ECO lines, and clock files. The top came out as in run 26, which ran with 8 threads: the same DEF and netlist, and the same SPEF but for its date line. The build was stopped when its sign-off began, because the commit's ``runs/signoff.csv`` still held release 1.1's figures, which the record check compares within 2%, and ``signoff/pending`` still held the row with nothing under it. With the row removed, ``signoff run --record`` was run on run 27's three levels, the partitions side by side with 4 cores each and then the top with 14 (the top's drc took 2,547 s of its run). Each gave SIGNOFF PASS, with the record check not applicable in a recording run, and the figures were committed with the row removed, for the release build. A first recording of the top on run 26's working build failed its levels, size, equiv, gatesim, drc and lvs checks, because that build held the partitions' final files only, without their synthesis netlists or sign-off runs, and its figures were not kept.

@@ -118,3 +118,42 @@ Results
      - 948 s, one attempt a pass
 
 Release 1.2 (run 23) is the first build with the guarded endpoints, and its figures are in its run record.
+
+The request tap in release 1.2
+------------------------------
+
+With the capture register off the tree (run 25), its tap started among the clock port's delay stages at the south edge and drove 258 um of wire to the repeater beside the register, whose input read a 479 ps slew at SS. In run 26 the tap is built after the partition feeds, hangs on the clock port's own net ahead of the root delay, and drives five repeaters on the feeds' path around the corrector, with delay stages in front to reach its target (run record "Runs 23 to 28: the builds of release 1.2"). Run 27, the clean build of the same flow, gave the same top layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off
+     - Release 1.1 (run 18)
+     - Run 25
+     - Run 26
+   * - ``func`` setup at SS on ``arr_shift_req``
+     - +0.2 ps
+     - +51.0 ps
+     - +120.3 ps
+   * - shift hold at FF on ``arr_shift_req``
+     - +41.3 ps
+     - met
+     - +22.6 ps
+   * - port skew of ``clk``, SS / FF (limit 50 ps)
+     - 10.5 ps at SS
+     - met
+     - 33.5 / 17.6 ps, the request register before the mean
+   * - shift pass cells on ``arr_shift_req``
+     - 3 ``HB4``
+     - 2 ``HB4``, 1 ``HB1``
+     - 1 ``HB4``, 1 ``HB1`` (94.8 ps at SS)
+   * - shift pass cells in all
+     - 304 ``HB4`` and 3 ``BUFx2``, 31.2 um2
+     - 300
+     - 299 ``HB4`` and 1 ``HB1``, 30.6 um2
+   * - request tap's slew at its repeater, SS (limit 320 ps)
+     - met
+     - 479 ps
+     - met
+
+The partitions have no shift pass.
