@@ -135,33 +135,33 @@ The design was checked by working concrete cases through it, cycle by cycle or w
    * - H1
      - Release 1.1 read ``arr_shift_req`` to its register at +0.2 ps of ``func`` setup at SS. The ECO's shift pass, which times setup against 10 ns, put three ``HB4`` cells (236 ps at SS) on the path, because the register stood beside its pin, 275 um from the top's tree, on an unshared clock wire that came 54 ps after the mean register at FF.
      - serious
-     - The register is placed among its loads and leads the mean by 20 ps on a tap of its own. A pass in another mode leaves out every endpoint under the ECO's ``func`` setup margin, and its cells are named ``shift_*`` and counted by cause.
-     - runs 23 and 24: two cells on the request left +115.3 and +126.0 ps of ``func`` setup at SS and about 16 ps of shift hold at FF in the ECO's timing, and sign-off hold passed at every corner of the top in run 23 (run records "Request margin and clock corners" and "Runs 23 to 25: the builds of release 1.2")
+     - The register stays beside its pin, off the tree, on a tap of its own from the clock port with repeaters, and leads the mean by 40 ps at SS. A pass in another mode leaves out every endpoint with less than 300 ps of ``func`` setup at SS and gives each one delay cells within that slack less the ECO's setup margin; its cells are named ``shift_*`` and counted by cause.
+     - runs 26 and 28: one ``HB4`` and one ``HB1`` on the request, +120.3 ps of ``func`` setup at SS and +22.6 ps of shift hold at FF in sign-off, port skew 33.5 ps at SS and 17.6 ps at FF (run records "Request margin and clock corners" and "Runs 23 to 28: the builds of release 1.2")
    * - H2
      - The hand-off SDCs sourced the sign-off installation and computed port delays from the layout, the top's abstract left 1.08 um of its east edge open to a parent router, the partition models had an area without its semicolon and not the footprint, no ``shift`` model was delivered, the two SPEF files were identical, and the arrival report missed the FIFO's write clock pins.
      - serious
      - Stand-alone SDCs written from the final databases and read back against the project's, obstructions over the whole outline, mended models with the footprint area, ``shift`` models, one SPEF per level, the write clocks under ``link_clk``, and ``make handoff-check`` on the hand-off folder alone.
-     - ``make handoff-check`` on release 1.1's databases, and each of its bad inputs failing (run record "Hand-off views that stand alone"); not yet run on a release 1.2 build
+     - ``make handoff-check`` on release 1.1's databases and on run 28, and each of its bad inputs failing (run records "Hand-off views that stand alone" and "Runs 23 to 28: the builds of release 1.2")
    * - H3
      - The partitions' registers were budgeted ±25 ps around their means, and the routed layouts put the latest registers under the gated branches 34.5 ps (slice) and 33.6 ps (corrector) after them.
      - minor
      - The shares are -30 to +40 ps, and the domain window is recomputed with them (``doc/budgets.rst``).
-     - run 24, the partitions' clock files at both corners (``doc/budgets.rst``), and run 23's flat window of 92.9 ps at SS and 86.3 ps at FF
+     - runs 24 and 28, the partitions' clock files at both corners (``doc/budgets.rst``), and run 28's flat window of 78.4 ps at SS and 68.9 ps at FF
    * - H4
      - The routed trim aligned the groups at SS only. The top's registers, behind longer wires than the partitions' feeds, came later at FF, and the flat window read 87.5 ps at FF against 81.5 ps at SS.
      - minor
      - Each partition feed's last stage and first size are chosen for the narrowest window at the worse corner, from each corner's own arrivals.
-     - run 21 (87.5 to 78.7 ps at FF, 81.5 to 84.2 ps at SS) and run 23 (86.3 ps at FF, 92.9 ps at SS, where a spare flop of the corrector is the latest sink), ``make flat-timing``
+     - run 21 (87.5 to 78.7 ps at FF, 81.5 to 84.2 ps at SS), run 23 (86.3 ps at FF, 92.9 ps at SS, where a spare flop of the corrector is the latest sink) and run 28 (68.9 ps at FF, 78.4 ps at SS), ``make flat-timing``
    * - H5
      - No level carried spare cells, so a late logic change would need new base layers.
      - minor
      - Groups of ten spare cells, tied and fixed, at about 1% of each level's standard-cell area (0.88% in the slice, for its utilization), off the scan chains.
-     - run 23, the scan checks (every spare flop off the chains with its inputs tied) and ``make partition-area`` (slice 54.46%, corrector 53.84%)
+     - runs 23 and 28, the scan checks (every spare flop off the chains with its inputs tied) and ``make partition-area`` (slice 54.47%, corrector 53.84% in run 28)
    * - H6
      - The top ECO's first pass stopped twice on DRT-1231, on scan pins whose own old wires were cut at a router worker's edge, and was routed three times (about 17 minutes each).
      - minor
      - Each pass first clears the nets whose wires are cut on their own pins.
-     - runs 19, 23 and 24, one attempt for every pass at every level (run record "Top ECO: wire cuts on scan pins stopped the detailed route")
+     - runs 19, 23, 24, 27 and 28, one attempt for every pass at every level (run record "Top ECO: wire cuts on scan pins stopped the detailed route")
 
 
 Reset tests

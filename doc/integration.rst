@@ -83,7 +83,7 @@ Clocks
 
 The three clocks are asynchronous to each other. The sibling feeders need no phase relation to this one.
 
-The array ports are timed against the array's own flops, which are assumed to be clocked 450 ps after the ``clk`` edge reaches this block's ``clk`` pin, at every corner. The chip's clock tree must keep that insertion between the feeder's pin and the flops of the array quarter above it. Counted from the feeder's pin, a mask must then be valid at its port 200 ps before the next edge, and ``arr_shift_req`` arrives 1,100 ps after the edge that launched it. If the array is clocked earlier than that, the difference is taken from the mask outputs' setup margin, and if it is clocked later, from the request's. In run 18 the top's sign-off left 25.3 ps of setup slack at SS on the mask outputs and 0.2 ps on the request, so the chip may clock the array up to about 25 ps earlier than assumed, and no later. In the builds of release 1.2 the request keeps over 100 ps of setup slack in the flow's timing, while the mask outputs miss by up to 25.9 ps at sign-off (run 23), so there the array may not be clocked earlier at all until they are closed.
+The array ports are timed against the array's own flops, which are assumed to be clocked 450 ps after the ``clk`` edge reaches this block's ``clk`` pin, at every corner. The chip's clock tree must keep that insertion between the feeder's pin and the flops of the array quarter above it. Counted from the feeder's pin, a mask must then be valid at its port 200 ps before the next edge, and ``arr_shift_req`` arrives 1,100 ps after the edge that launched it. If the array is clocked earlier than that, the difference is taken from the mask outputs' setup margin, and if it is clocked later, from the request's. In run 18 the top's sign-off left 25.3 ps of setup slack at SS on the mask outputs and 0.2 ps on the request, so the chip may clock the array up to about 25 ps earlier than assumed, and no later. In release 1.2 (run 28) the top's sign-off leaves 21.0 ps at SS on the mask outputs and 120.3 ps on the request, so the chip may clock the array up to about 20 ps earlier than assumed, or up to about 120 ps later.
 
 The clock arrivals inside the block are given in the delivered report ``clock_arrival.txt``, which ``make flat-timing`` wrote from the final netlists of all three levels and sign-off's parasitics. Its summary for run 18 is below, as the late arrival after the ``clk`` pin. Both limits are met, the insertion of 595 ps at SS and the skew of 100 ps at SS and FF.
 
@@ -382,16 +382,16 @@ The share is taken over the standard cells of the final layouts of release 1.1, 
 
 Only the flops are left without ``dont_touch``, because a ``dont_touch`` sink stops the tree builder (ODB-0370). The other cells and the tie nets are ``dont_touch``, so repair neither sizes, buffers nor removes them. A flop's clock pin is on ``clk``, so the tree builder hangs it on a leaf like any other register. Its ``D``, ``SI`` and ``SE`` are tied low, so it launches and captures nothing. A flop with a tied clock pin would be reported as an unclocked register by ``check_setup``, which the flow's checks and sign-off's ``constrained`` check both run. Scan stitching at global placement and the relinking after the tree skip every ``spare_*`` flop. ``scripts/scan_shift.tcl`` and the chain item of ``scripts/check_floorplan.tcl`` count them as spares, and fail a ``spare_*`` flop that is on a chain or has an input off its tie. The hold-buffer, SLVT and utilization checks count the spares as the ordinary LVT cells that they are.
 
-The spares need no ``[[allow]]`` entry in sign-off. Its structure and equivalence checks passed on placed databases of all three levels and on the slice after its tree, and an entry that names them fails as matching no finding.
+The spares need no ``[[allow]]`` entry in sign-off. Its structure and equivalence checks passed on placed databases of all three levels, on the slice after its tree, and on the final layouts of every level in runs 27 and 28, and an entry that names them fails as matching no finding.
 
 Using a spare
 ~~~~~~~~~~~~~
 
 A metal-only change is a script on the level's final database. It finds the cells by name, for example every instance that matches ``spare_*_nand2``, and takes the group nearest the logic it changes. For each cell that it uses, the script clears ``dont_touch`` on the instance and on ``spare_G_low`` (``setDoNotTouch 0``), because OpenROAD refuses to connect or disconnect a pin of either (ODB-0369 to ODB-0373). Each input that the change needs is disconnected from ``spare_G_low`` and connected to its new net, and the output is connected to its load. Inputs that the change leaves unused stay on the tie. A cell that is put to use is renamed out of ``spare_*`` (``$inst rename``), because the scan checks hold every ``spare_*`` flop to its tie. A flop that is put to use must also join a chain of its clock domain through ``SI`` and ``SE``, or the scan checks fail it as an unchained flop. Its clock pin is already on a leaf of ``clk``, and at the top a flop for ``link_clk`` or ``pclk`` logic is moved to a leaf of that tree.
 
-Only the nets whose pins changed are routed again. Their wires are removed (``odb::dbWire_destroy``) and they are routed with ``global_route -start_incremental`` and ``-end_incremental`` and then ``detailed_route``. The cells and their places do not change, so only the wiring on the routing layers and their vias differs, which sign-off's ``frozen`` check confirms with ``base_layers`` kept. Signals in a partition route on M2 to M6, and at the top on M2 to M7. A change inside a partition must stay on those layers, because M7 and above belong to the top, and it is made once in the partition's layout, which all four slices share. The supply straps occupy M5 and M6 in the partitions and M8 and M9 at the top. How many tracks are free around each group is known only from a routed layout with the spares, which has not yet been built.
+Only the nets whose pins changed are routed again. Their wires are removed (``odb::dbWire_destroy``) and they are routed with ``global_route -start_incremental`` and ``-end_incremental`` and then ``detailed_route``. The cells and their places do not change, so only the wiring on the routing layers and their vias differs, which sign-off's ``frozen`` check confirms with ``base_layers`` kept. Signals in a partition route on M2 to M6, and at the top on M2 to M7. A change inside a partition must stay on those layers, because M7 and above belong to the top, and it is made once in the partition's layout, which all four slices share. The supply straps occupy M5 and M6 in the partitions and M8 and M9 at the top. Routed layouts with the spares exist from run 23 on, but the free tracks around each group have not been counted on them.
 
 Open items
 ----------
 
-Run 18 left no open item, so the project has no ``signoff/pending`` list. Three margins are thin and bear on integration. The request input ``arr_shift_req`` meets setup at SS by 0.2 ps, so the array's clock must not arrive later than the assumed 450 ps. The corrector's hold at FF is met by 1.2 ps inside the partition. The slice's latest registers come 34.5 ps after its register mean, over the ±25 ps share of the clock budget, although the flat window across both levels is met.
+Release 1.2 (run 28) left no open item, so the project has no ``signoff/pending`` list. The margins that bear on integration: the mask outputs meet setup at SS by 21.0 ps and the request input ``arr_shift_req`` by 120.3 ps, against the array's assumed 450 ps; hold at FF is met by 10.5 ps in the slice, 12.0 ps in the corrector and 12.0 ps at the top; and the flat clock window is 78.4 ps at SS and 68.9 ps at FF against 100 ps. In release 1.1 (run 18) the request met setup by 0.2 ps and the corrector's hold by 1.2 ps.

@@ -697,6 +697,9 @@ At ``tdi_feeder`` the reset check kills one survivor, and one mutant that an ear
    * - ``tdi_feeder``
      - ``request_write`` of ``apb_slave`` inverted
      - Reason. The mutated register also feeds its inverted value back while it holds, so it toggles in every ``pclk`` cycle. The core side takes the fields about three ``clk`` cycles after the request rises, always within the ``pclk`` cycle in which the toggled value equals ``pwrite``. A later take would need a core reset shorter than 80 ns.
+   * - ``tdi_feeder``
+     - ``u_gearbox.position[0]`` inverted in ``position > LAST_INSIDE`` (``u_gearbox.spans``, ``rtl/gearbox.v`` line 66)
+     - Open. It survived in run 28's sign-off of the top, whose mutants check passed; run 18's draw did not report it. No test kills it and no reason has been established yet.
 
 
 Risks

@@ -142,10 +142,15 @@ Before and after
      - 82 s (2 threads)
      - 212 s, and 49 s for ``make handoff-check`` (4 threads, 3 sessions side by side)
 
+Release 1.2
+-----------
+
+On run 28, the build of release 1.2 at 9144840, ``make handoff`` wrote the hand-off from the final databases in 297 s (4 threads), and ``make handoff-check`` passed on it in 62 s: 40 files, 31 items, every SDC read over the delivered netlist, SPEF and Liberty without a message, with the top's ``func`` hold at FF read there as +12.049 ps, as sign-off reads it.
+
 What was not checked
 --------------------
 
-``make signoff`` was not run. The top's database, GDS and sign-off still come from the old partition abstracts, so the layout of this hand-off keeps the top's wires in the partitions' former margins, which passed the top's DRC in run 18. The next build of the top reads the new abstracts and its floorplan stamp will start it again, and its routing will change there. Sign-off reads the partitions' models for the top, so their new area may move any figure that sign-off derives from model area. That was not measured.
+The paragraph below was written for release 1.1's databases, before run 28. ``make signoff`` was not run then. The top's database, GDS and sign-off still come from the old partition abstracts, so the layout of this hand-off keeps the top's wires in the partitions' former margins, which passed the top's DRC in run 18. The next build of the top reads the new abstracts and its floorplan stamp will start it again, and its routing will change there. Sign-off reads the partitions' models for the top, so their new area may move any figure that sign-off derives from model area. That was not measured.
 
 With ``scan_en`` at 1, OpenSTA propagates no clock through the slice's ``ICGx1_ASAP7_75t_L`` clock gates, so in ``shift`` the 2,560 row-buffer registers behind them are neither launched nor checked (``check_setup -unconstrained_endpoints`` lists 2,560 endpoints on the slice's ``shift`` SDC, none in ``func`` and none on the corrector). The project SDC on the final database behaves the same way, and so does the flat ``shift`` timing of ``make flat-timing``, which reads the same constraints. That is why the slice's ``shift`` model has no arcs on ``scan_in[0]`` and ``scan_out[3]``, and it was left to the constraints' owners.
 

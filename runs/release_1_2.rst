@@ -158,7 +158,7 @@ The capture registers of pin-timed inputs are now taken off the tree before it i
 What was not run
 ----------------
 
-``signoff run --release``, ``make handoff`` and ``make handoff-check`` were not run on any of these builds, because no build signed off every level and the session's time ran out. The hand-off scripts were run on release 1.1's databases (run record "Hand-off views that stand alone").
+``signoff run --release``, ``make handoff`` and ``make handoff-check`` were not run on runs 23 and 24, because no build signed off every level. The hand-off scripts were run on release 1.1's databases (run record "Hand-off views that stand alone").
 
 Run 25: the top from its tree with the capture register off the tree
 --------------------------------------------------------------------
@@ -308,3 +308,100 @@ Run 27 is ``make -j2 THREADS=7 signoff`` in a fresh clone of 728722e with an emp
      - 48
 
 The partitions came out as in run 24: the same placement figures, tree and ECO lines, and clock files. The top came out as in run 26, which ran with 8 threads: the same DEF and netlist, and the same SPEF but for its date line. The build was stopped when its sign-off began, because the commit's ``runs/signoff.csv`` still held release 1.1's figures, which the record check compares within 2%, and ``signoff/pending`` still held the row with nothing under it. With the row removed, ``signoff run --record`` was run on run 27's three levels, the partitions side by side with 4 cores each and then the top with 14 (the top's drc took 2,547 s of its run). Each gave SIGNOFF PASS, with the record check not applicable in a recording run, and the figures were committed with the row removed, for the release build. A first recording of the top on run 26's working build failed its levels, size, equiv, gatesim, drc and lvs checks, because that build held the partitions' final files only, without their synthesis netlists or sign-off runs, and its figures were not kept.
+
+Run 28: release 1.2
+-------------------
+
+Run 28 is ``make -j2 THREADS=7 signoff`` in a fresh clone of 9144840 with an empty build folder, started at 01:15 with nothing committed until it ended. The partitions were built side by side in 34 minutes and the top in 50 more. Stage times, wall seconds, as for run 23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis
+     - Floorplan
+     - Global placement
+     - Placement
+     - Tree
+     - Route
+     - ECO
+     - Finish
+   * - ``tdi_slice``
+     - 21
+     - 10
+     - 103
+     - 22
+     - 53
+     - 715
+     - 861
+     - 34
+   * - ``dose_corrector``
+     - 38
+     - 9
+     - 56
+     - 14
+     - 43
+     - 432
+     - 536
+     - 20
+   * - ``tdi_feeder``
+     - 24
+     - 34
+     - 196
+     - 21
+     - 137
+     - 863
+     - 1,728
+     - 44
+
+Every ECO pass at every level routed in one attempt. The final DEF of every level is the same file as run 27's, and the partitions' clock files are those of run 24.
+
+Sign-off of the partitions took 13 minutes side by side and that of the top 76, side by side with the ``--release`` runs, which were started as soon as the partitions' runs had ended. Every level gave SIGNOFF PASS, with the record check against run 27's figures among the items:
+
+    tdi_slice: SIGNOFF PASS tdi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    dose_corrector: SIGNOFF PASS dose_corrector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    tdi_feeder: SIGNOFF PASS tdi_feeder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tdi_slice``
+     - ``dose_corrector``
+     - ``tdi_feeder``
+   * - setup slack at SS
+     - +11.9 ps
+     - +17.1 ps
+     - +21.0 ps (``arr_mask[1019]``)
+   * - ``arr_shift_req``, ``func`` setup at SS
+     - 
+     - 
+     - +120.3 ps
+   * - hold slack, worst of SS, TT and FF
+     - +10.5 ps
+     - +12.0 ps
+     - +12.0 ps
+   * - static drop, worst rail
+     - 0.41%
+     - 0.42%
+     - 1.66% (VSS)
+   * - standard-cell area
+     - 3,064.8 um2
+     - 1,979.5 um2
+     - 1,840.1 um2
+   * - hold buffers
+     - 9.05%
+     - 1.72%
+     - 3.00% (flat 7.45%)
+   * - SLVT cells
+     - 0.91%
+     - 0.12%
+     - 0.09%
+
+The project's own checks: flat timing passed with skew 78.4 ps at SS and 68.9 ps at FF, insertion 523.3 ps, setup +23.5 ps at SS and hold +12.0 ps at FF in ``func`` and +11.9 ps in ``shift``; hold buffers, SLVT share, utilization (54.47% and 53.84%), channels (10.03 um at most), scan shift (slice 4, corrector 2, top 22 chains, every spare flop off them) and the four-state reset runs passed.
+
+``make handoff`` wrote the hand-off from run 28's final databases in 297 s with 4 threads, and ``make handoff-check`` passed on it in 62 s (40 files, 31 items). ``signoff run --release`` gave SIGNOFF PASS on every level: the partitions with 3 cores each, and the top with 5 in 96 minutes, side by side with the top's sign-off and own checks::
+
+    SIGNOFF PASS tdi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dose_corrector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tdi_feeder: 30 passed; not applicable: frozen, antenna, rebuilt, faults

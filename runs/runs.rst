@@ -589,10 +589,87 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's function
      - 1,839 cells
      - 
      - :doc:`release_1_2`
+   * - 26
+     - ``tdi_feeder``
+     - tree to finish, sign-off timing
+     - +21.0 (sign-off timing)
+     - 0
+     - +12.0 (sign-off timing)
+     - 0
+     - not judged
+     - 1,840 cells
+     - 
+     - :doc:`release_1_2`
+   * - 27
+     - ``tdi_slice``
+     - routed, GDS, sign-off PASS (recording run)
+     - +11.9 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - 3,065 cells
+     - 54.47%
+     - :doc:`release_1_2`
+   * - 27
+     - ``dose_corrector``
+     - routed, GDS, sign-off PASS (recording run)
+     - +17.1 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 1,979 cells
+     - 53.84%
+     - :doc:`release_1_2`
+   * - 27
+     - ``tdi_feeder``
+     - routed, GDS, sign-off PASS (recording run)
+     - +21.0 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 1,840 cells
+     - 
+     - :doc:`release_1_2`
+   * - 28
+     - ``tdi_slice``
+     - routed, GDS, sign-off PASS
+     - +11.9 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - 3,065 cells
+     - 54.47%
+     - :doc:`release_1_2`
+   * - 28
+     - ``dose_corrector``
+     - routed, GDS, sign-off PASS
+     - +17.1 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 1,979 cells
+     - 53.84%
+     - :doc:`release_1_2`
+   * - 28
+     - ``tdi_feeder``
+     - routed, GDS, sign-off PASS
+     - +21.0 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 1,840 cells
+     - 
+     - :doc:`release_1_2`
 
 Run 20 placed every level of release 1.1 again with spare cells and took the slice through its tree (run record "Spare cells at every level"). Runs 21 and 22 rebuilt the top's ECO, and in run 22 its placement and tree too, with the partitions' views of release 1.1, for the request's margin and the clock window at both corners (run record "Request margin and clock corners"). Only sign-off's timing groups judged them.
 
-Runs 23 and 24 are ``make signoff`` from fresh clones on the flow of release 1.2, and run 25 rebuilt the top alone from its tree on run 24's partitions (run record "Runs 23 to 25: the builds of release 1.2"). Their area column gives standard-cell area in um2.
+Runs 23, 24, 27 and 28 are ``make signoff`` from fresh clones on the flow of release 1.2, run 28 being release 1.2 itself, and runs 25 and 26 rebuilt the top alone from its tree on run 24's partitions (run record "Runs 23 to 28: the builds of release 1.2"). Run 27's figures come from ``signoff run --record`` on its layouts. Their area column gives standard-cell area in um2.
 
 Run 19 ran the hold ECO of every level again on the routed databases of release 1.1, with the nets whose wires are cut on their own pins routed again, and every pass routed in one attempt (run record "Top ECO: wire cuts on scan pins stopped the detailed route").
 
