@@ -646,10 +646,10 @@ Sign-off plants mutants at each level (``signoff run signoff/LEVEL.toml --only b
      - 45 (41 by the top-level testbench alone)
    * - ``tdi_feeder``
      - 6
-     - 6
-     - 44
+     - 7
+     - 43
 
-At ``tdi_feeder`` the reset check kills one survivor, and one mutant that an earlier run had proved equivalent was left undecided by the proof and counts as a survivor. Every survivor is listed below with the run that kills it or the reason that none can.
+At ``tdi_feeder`` the reset check kills one survivor. Two mutants that no input can tell from the design count as survivors, because the equivalence proof does not finish on the whole top: one that an earlier run had proved equivalent, and one in the gearbox's span test that run 28 drew first. The figures after are run 28's, and the top's mutants check on a4726b3 drew the same 50 with the same verdicts. Every survivor is listed below with the run that kills it or the reason that none can.
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +699,7 @@ At ``tdi_feeder`` the reset check kills one survivor, and one mutant that an ear
      - Reason. The mutated register also feeds its inverted value back while it holds, so it toggles in every ``pclk`` cycle. The core side takes the fields about three ``clk`` cycles after the request rises, always within the ``pclk`` cycle in which the toggled value equals ``pwrite``. A later take would need a core reset shorter than 80 ns.
    * - ``tdi_feeder``
      - ``u_gearbox.position[0]`` inverted in ``position > LAST_INSIDE`` (``u_gearbox.spans``, ``rtl/gearbox.v`` line 66)
-     - Open. It survived in run 28's sign-off of the top, whose mutants check passed; run 18's draw did not report it. No test kills it and no reason has been established yet.
+     - Reason. At 256 columns ``position`` has four bits and ``LAST_INSIDE`` is 3, so ``position > 3`` is ``position[3] | position[2]``. Bit 0 never enters the result, and ``spans`` keeps its value in every state. The proof for it stops at its 20 s CPU limit on the whole top without a result.
 
 
 Risks

@@ -148,7 +148,12 @@ Checks
    * - ``make partition-area STAGE=3_place``
      - FAIL on utilization at 51.98% and 53.04%, as on the placed databases of release 1.1, because the tree and hold repair bring the partitions to 54%
 
-A trial configuration that listed the spares as ``undriven`` under ``[[allow]]`` failed the structure check (``1 [[allow]] names that match no finding: undriven spare_*``), so the sign-off configurations are unchanged.
+A trial configuration that listed the spares as ``undriven`` under ``[[allow]]`` failed the structure check (``1 [[allow]] names that match no finding: undriven spare_*``). The same trial with ``constant_output`` on run 28's final slice failed in the same way::
+
+    FAIL  structure    6 of 7 items passed, 28 s
+            fail listed: 1 [[allow]] names that match no finding: constant_output spare_*
+
+The spares' outputs have no net, so neither kind of finding can arise. Each sign-off configuration therefore names the spares in a comment beside its allowances, with the reason that they have no row.
 
 The new rule of the scan checks was seen to fail on ``tests/cases/scan_spare_on_chain.tcl``, which stitches ``spare_0_flop`` into a chain of the placed slice with that chain's scan enable::
 

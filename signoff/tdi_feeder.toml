@@ -98,6 +98,10 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "APB addresses are word aligned, so the two lowest address bits are ignored"
 
+# Spare cells (spare_*, inputs on their group's tie cell, outputs open) have no
+# [[allow]] row. Sign-off finds nothing on them, and a row that matches no
+# finding fails the structure check.
+
 # The planned size is half of cells, and the bar is twice the plan, so
 # synthesis may hold cells itself and not the 1.5 times that size_ratio allows
 [limits]

@@ -62,6 +62,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after synthesis, and scan_out is tied low in the RTL"
 
+# Spare cells (spare_*, inputs on their group's tie cell, outputs open) have no
+# [[allow]] row. Sign-off finds nothing on them, and a row that matches no
+# finding fails the structure check.
+
 # The planned size is half of cells, and the bar is twice the plan, so
 # synthesis may hold cells itself and not the 1.5 times that size_ratio allows
 [limits]
