@@ -154,7 +154,7 @@ The domain then spans ``T`` - 55 ps to ``T`` + 40 ps, 95 ps at SS, and ``T`` - 3
 
 The partitions' registers were first given ±25 ps. The routed layouts of release 1.1 put the latest registers 34.5 ps (slice) and 33.6 ps (corrector) after their means at SS, and 22.2 ps and 36.9 ps at FF. They hang under the row-buffer gates of the slice and the gated registers of the corrector, whose trees are the deepest, and the tree builder balances gated branches against free ones only coarsely. The earliest registers of the slice came 25.9 ps before its mean. The shares are therefore -30 to +40 ps at both corners. The window above still closes, because the latest registers of one partition and the earliest SRAM pins of another never meet the extremes of both tolerances at once: the flat window of release 1.1 read 81.5 ps at SS and 87.5 ps at FF, and the trim now balances the two corners (run record "Request margin and clock corners").
 
-The request register leads ``T`` by 40 ps at SS. In ``shift`` its input is timed from the mean register with no minimum delay, and with the register at ``T`` the two unshared branches and their 5% derates left hold 45 ps short at FF. In ``func`` the request arrives 1,100 ps after the ``clk`` pin edge and is captured at ``T`` + 1,000 ps less 30 ps of uncertainty and the setup time, so the lead costs the ``func`` setup slack 40 ps of the roughly 230 ps that the short path leaves. Sign-off holds the port registers of ``clk`` within 50 ps of their mean, which the five such registers keep with one of them 40 ps early. The register stands alone at the north edge, with no tree net within 150 um, so its tap hangs on the clock port ahead of the root delay, with five repeaters over 258 um and delay stages in front. The lead falls at FF (17.6 ps in run 26, 33.5 ps at SS), so the shift pass gives the path delay cells within its ``func`` slack: in run 26 one ``HB4`` and one ``HB1`` (94.8 ps at SS) left sign-off +120.3 ps of ``func`` setup at SS and +22.6 ps of shift hold at FF.
+The request register leads ``T`` by 40 ps at SS. In ``shift`` its input is timed from the mean register with no minimum delay, and with the register at ``T`` the two unshared branches and their 5% derates left hold 45 ps short at FF. In ``func`` the request arrives 1,100 ps after the ``clk`` pin edge and is captured at ``T`` + 1,000 ps less 30 ps of uncertainty and the setup time, so the lead costs the ``func`` setup slack 40 ps of the roughly 230 ps that the short path leaves. Sign-off holds the port registers of ``clk`` within 50 ps of their mean, which the four such registers keep with one of them 40 ps early. The register stands alone at the north edge, with no tree net within 150 um, so its tap hangs on the clock port ahead of the root delay, with five repeaters over 258 um and delay stages in front. The lead falls at FF (17.6 ps in run 26, 33.5 ps at SS), so the shift pass gives the path delay cells within its ``func`` slack: in run 26 one ``HB4`` and one ``HB1`` (94.8 ps at SS) left sign-off +120.3 ps of ``func`` setup at SS and +22.6 ps of shift hold at FF.
 
 The SRAM lead is 40 ps at SS, which gives about 24 ps at FF, where the 50 ps hold time of the macro does not shrink. It was chosen from the routed slice of run 13, which had a 65 ps lead: the fast-corner hold slack of its 1,320 SRAM inputs was 13.2 ps at the least, 27.7 ps at the tenth percentile and 47.8 ps at the median. A lead smaller by 25 ps at SS (15 ps at FF) leaves 4 inputs short, by 6 ps in all, so the smaller lead costs almost no hold cells, while the 65 ps lead alone used most of the skew window.
 
@@ -206,7 +206,7 @@ Figures are from run 28, the build of release 1.2 at 9144840, whose partitions c
      - 0.41%
      - 0.42%
 
-In the slice the tap of ``u_history_4`` came 18 ps late on the routed layout with its fastest buffer and no stage left to remove, so that memory leads the mean by 29.9 ps at SS and 12.5 ps at FF, and its inputs take more hold cells. The top's figures and the flat window of run 28 are in the run record.
+In the slice the tap of ``u_history_4`` stays 10 ps behind its target on the routed layout (249.8 ps against 238.8 ps in the ECO's trim), with its fastest buffer and no stage left to remove, so that memory leads the mean by 29.9 ps at SS and 12.5 ps at FF, and its inputs take more hold cells. The top's figures and the flat window of run 28 are in the run record.
 
 Shift mode
 ----------

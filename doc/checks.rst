@@ -160,4 +160,4 @@ Every check was seen to fail on a bad input that the script in ``tests/cases/`` 
      - an RTL copy whose APB reset loads ``pslverr`` with an unknown
      - ``pslverr`` unknown in all 500 samples, FAIL
 
-The flat timing script also failed with the slice's SPEF given for the corrector, on every loaded net of the corrector. It also failed when it looked for sign-off's parasitics under the names ``slow`` and ``fast``, since the files are named by corner (``SS``, ``FF``): every session stopped on the missing file. It has run on the final netlists with sign-off's extracted parasitics of run 13 (``runs/full_pass.rst``).
+The flat timing script also failed with the slice's SPEF given for the corrector, on every loaded net of the corrector. It also failed when it looked for sign-off's parasitics under the names ``slow`` and ``fast``, since the files are named by corner (``SS``, ``FF``): every session stopped on the missing file. It has run on the final netlists with sign-off's extracted parasitics of every release build since run 13 (``runs/full_pass.rst``), last in run 28.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was checked by working concrete cases through it, cycle by cycle or with numbers: area and pin counts against the floorplan, timing budgets across the partition boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault that such a case showed. The specification carries every fix, and every serious fault is covered by a testbench run, a ``signoff`` run or a script of the project. Testbench runs are named by their ``+test`` argument, and each covering run named for R1 to R12 was run on the present RTL and databases and passes, except where the row says what fails.
+The design was checked by working concrete cases through it, cycle by cycle or with numbers: area and pin counts against the floorplan, timing budgets across the partition boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault that such a case showed. The specification carries every fix, and every serious fault is covered by a testbench run, a ``signoff`` run or a script of the project. Testbench runs are named by their ``+test`` argument, and each covering run named for R1 to R12 passes on the present RTL and on the databases of release 1.2 (run 28), except where the row says what fails.
 
 .. list-table::
    :header-rows: 1
@@ -61,17 +61,17 @@ The design was checked by working concrete cases through it, cycle by cycle or w
      - In shift mode the 1,049 array ports had no delay, so the check for unconstrained paths fails in shift.
      - serious
      - Every port keeps a delay in shift, the array ports against ``clk``.
-     - ``signoff run`` of the top in run 18 (release 1.1): no input or output lacks a delay and no endpoint is unconstrained in either mode (constrained 19 of 19, sdc 22 of 22), and shift setup and hold pass at SS, TT and FF (hold +12.0 ps at FF).
+     - ``signoff run`` of the top in run 28 (release 1.2): no input or output lacks a delay and no endpoint is unconstrained in either mode (constrained 19 of 19, sdc 22 of 22), and shift setup and hold pass at SS, TT and FF (hold +12.0 ps at FF).
    * - R11
      - With a minimum output delay of 0 against a 450 ps virtual clock that does not scale with the corner, the mask launch path may be at most 1.51 times slower at SS than at FF, and the kit's LVT buffers and flops are about 1.7 to 1.9 times slower. The 350 ps quoted for the mask ports also left out derate and uncertainty.
      - serious
      - One delay per interface, applied as both maximum and minimum. The mask budget is 733 ps of launch path at SS.
-     - the same ``signoff run`` (slack): every output meets setup and hold at SS, TT and FF in both modes. The worst mask output setup slack is +25.3 ps at SS (``u_slice_0/mask_bits[156]`` to ``arr_mask[156]``). The run times the slices through their Liberty views. Flat timing of run 18 gives +0.2 ps of setup at SS over both levels, on the request input.
+     - the same ``signoff run`` (slack): every output meets setup and hold at SS, TT and FF in both modes. The worst mask output setup slack is +21.0 ps at SS (``u_slice_3/mask_bits[251]`` to ``arr_mask[1019]``). The run times the slices through their Liberty views. Flat timing of run 28 gives +23.5 ps of setup at SS over both levels.
    * - R12
      - A slice has 1,320 macro inputs with a 50 ps hold time that does not shrink at FF. If each input needs five hold cells, the 6,600 cells take about 16% of the slice's estimated standard-cell area, over the limit of 10%.
      - serious
      - SRAM clock pins are on an early tap ahead of the flops that drive them (40 ps at SS in the clock budget), and hold cells are counted by level and by cause.
-     - the project's hold-buffer script on the final databases of run 18: 8.82% in the slice (751 cells at SRAM inputs), 2.08% in the corrector, 3.50% at the top and 7.38% flat, each under 10%
+     - the project's hold-buffer script on the final databases of run 28: 9.05% in the slice (841 cells at SRAM inputs), 1.72% in the corrector, 3.00% at the top and 7.45% flat, each under 10%
    * - R13
      - A coefficient read during a stripe has no free memory cycle.
      - minor
@@ -167,7 +167,7 @@ The design was checked by working concrete cases through it, cycle by cycle or w
 Reset tests
 -----------
 
-The resets are tested at their minimum length of 80 ns in the following runs of the top-level testbench. They pass on the RTL, and in sign-off's gate-level check on the synthesized and final netlists of run 13.
+The resets are tested at their minimum length of 80 ns in the following runs of the top-level testbench. They pass on the RTL, and in sign-off's gate-level check on the synthesized and final netlists of run 28.
 
 .. list-table::
    :header-rows: 1

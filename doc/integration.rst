@@ -3,12 +3,12 @@ Integration notes
 
 The feeder is delivered as one hardened block, ``tdi_feeder``, which is placed four times on the pattern-generator die, once under each 1,024-column quarter of the pixel array. The array lies to the north of each copy and the sibling feeders to the east and west. The block contains four ``tdi_slice`` partitions and one ``dose_corrector`` partition, and its layout and netlist hold them. Its ports and registers are described in the interface specification (Interface of tdi_feeder).
 
-The figures on this page come from run 18, which built the layouts of release 1.1 (run record "Run 18: release 1.1 from a clean checkout"), and from the views that ``make handoff`` collected from its databases. In that run every level gave SIGNOFF PASS and every own check of the project passed, flat timing across the levels included. The flow of release 1.2 adds spare cells and changes the ECO and the clock trim, and its builds (runs 23 and 24) are not signed off at the top, so the figures here stay those of release 1.1 except where a section names another run.
+The figures on this page come from run 28, which built release 1.2 from a clean checkout (run record "Runs 23 to 28: the builds of release 1.2"), and from the views that ``make handoff`` collected from its databases. In that run every level gave SIGNOFF PASS and every own check of the project passed, flat timing across the levels included.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 488.16 by 260.82 um, 1.87:1 with its long side along the array, and the core is inset by 1.08 um on every side. The four slices stand in a row 4.86 um below the north edge, under a 3.78 um band of rows that holds the buffers of the array ports, and the corrector sits below the middle of that row. The abstract obstructs every layer from M1 to M9 over the whole outline, so chip wiring passes around the block and reaches it only at its pins. Signal pins are 0.024 by 0.192 um, on M5 along the north and south edges and on M4 along the west edge. There are 1,049 pins on the north edge, 262 on the south edge and 130 on the west edge. Positions below are pin centres, measured from the south-west corner along the edge, as the abstract of run 18 (``tdi_feeder.lef``) gives them.
+The outline is a rectangle of 488.16 by 260.82 um, 1.87:1 with its long side along the array, and the core is inset by 1.08 um on every side. The four slices stand in a row 4.86 um below the north edge, under a 3.78 um band of rows that holds the buffers of the array ports, and the corrector sits below the middle of that row. The abstract obstructs every layer from M1 to M9 over the whole outline, so chip wiring passes around the block and reaches it only at its pins. Signal pins are 0.024 by 0.192 um, on M5 along the north and south edges and on M4 along the west edge. There are 1,049 pins on the north edge, 262 on the south edge and 130 on the west edge. Positions below are pin centres, measured from the south-west corner along the edge, as the abstract of run 28 (``tdi_feeder.lef``) gives them.
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +83,9 @@ Clocks
 
 The three clocks are asynchronous to each other. The sibling feeders need no phase relation to this one.
 
-The array ports are timed against the array's own flops, which are assumed to be clocked 450 ps after the ``clk`` edge reaches this block's ``clk`` pin, at every corner. The chip's clock tree must keep that insertion between the feeder's pin and the flops of the array quarter above it. Counted from the feeder's pin, a mask must then be valid at its port 200 ps before the next edge, and ``arr_shift_req`` arrives 1,100 ps after the edge that launched it. If the array is clocked earlier than that, the difference is taken from the mask outputs' setup margin, and if it is clocked later, from the request's. In run 18 the top's sign-off left 25.3 ps of setup slack at SS on the mask outputs and 0.2 ps on the request, so the chip may clock the array up to about 25 ps earlier than assumed, and no later. In release 1.2 (run 28) the top's sign-off leaves 21.0 ps at SS on the mask outputs and 120.3 ps on the request, so the chip may clock the array up to about 20 ps earlier than assumed, or up to about 120 ps later.
+The array ports are timed against the array's own flops, which are assumed to be clocked 450 ps after the ``clk`` edge reaches this block's ``clk`` pin, at every corner. The chip's clock tree must keep that insertion between the feeder's pin and the flops of the array quarter above it. Counted from the feeder's pin, a mask must then be valid at its port 200 ps before the next edge, and ``arr_shift_req`` arrives 1,100 ps after the edge that launched it. If the array is clocked earlier than that, the difference is taken from the mask outputs' setup margin, and if it is clocked later, from the request's. In run 28 the top's sign-off leaves 21.0 ps of setup slack at SS on the mask outputs and 120.3 ps on the request, so the chip may clock the array up to about 20 ps earlier than assumed, or up to about 120 ps later. Release 1.1 left 0.2 ps on the request and allowed no later array clock.
 
-The clock arrivals inside the block are given in the delivered report ``clock_arrival.txt``, which ``make flat-timing`` wrote from the final netlists of all three levels and sign-off's parasitics. Its summary for run 18 is below, as the late arrival after the ``clk`` pin. Both limits are met, the insertion of 595 ps at SS and the skew of 100 ps at SS and FF.
+The clock arrivals inside the block are given in the delivered report ``clock_arrival.txt``, which ``make flat-timing`` wrote from the final netlists of all three levels and sign-off's parasitics. Its summary for run 28 is below, as the late arrival after the ``clk`` pin. Both limits are met, the insertion of 595 ps at SS and the skew of 100 ps at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -94,28 +94,28 @@ The clock arrivals inside the block are given in the delivered report ``clock_ar
      - SS (ps)
      - FF (ps)
    * - partition clock pins, at the cells that each drives
-     - 248.5 to 317.2
-     - 161.3 to 184.7
+     - 259.6 to 344.5
+     - 172.4 to 200.4
    * - SRAM clock pins in the partitions
-     - 427.2 to 437.8
-     - 250.4 to 285.9
+     - 444.9 to 457.7
+     - 267.3 to 301.0
    * - row FIFO macros (``rclk``)
-     - 431.8 to 435.9
-     - 287.1 to 291.7
+     - 446.6 to 447.8
+     - 269.3 to 272.0
    * - slice registers that drive the array ports
-     - 459.8 to 490.5
-     - 285.2 to 315.4
+     - 474.7 to 504.2
+     - 297.8 to 326.9
    * - ``arr_shift_req`` capture register
-     - 473.9
-     - 333.1
+     - 449.3
+     - 276.7
    * - largest insertion, any register
-     - 508.7 (``u_slice_0/row_buffer[0].chunk[25].group_data[1]``)
-     - 337.9 (``u_gearbox.slot_2[93]``)
+     - 523.3 (``u_slice_3/row_buffer[0].chunk[22].group_data[21]``)
+     - 336.2 (``u_slice_0/row_buffer[0].chunk[22].group_data[21]``)
    * - skew across the ``clk`` domain
-     - 81.5
-     - 87.5
+     - 78.4
+     - 68.9
 
-The earliest sinks of the domain are the corrector's SRAM clock pins at both corners.
+The earliest sink of the domain is a slice's SRAM clock pin at SS (``u_slice_0/u_history_0``) and a corrector's SRAM clock pin at FF (``u_corrector/u_coef_b``).
 
 Resets
 ------
@@ -138,14 +138,14 @@ Each domain has its own active-low reset, which is asserted asynchronously and r
      - ``pclk``
      - 80 ns
 
-The minimum length assumes that every clock runs at its functional period while the reset is low, because the reset has to cross into the other domains through their synchronizers (Goldeneye-TDI specification, section Resets). In the four-state simulation of run 18 (``make reset-xstate``), ``link_ready``, ``arr_valid``, ``pready`` and ``pslverr`` were known after reset in the RTL and in the final netlist. ``arr_mask`` and ``arr_entry`` stay unknown until the first step writes them, so the array must qualify them with ``arr_valid``.
+The minimum length assumes that every clock runs at its functional period while the reset is low, because the reset has to cross into the other domains through their synchronizers (Goldeneye-TDI specification, section Resets). In the four-state simulation of run 28 (``make reset-xstate``), ``link_ready``, ``arr_valid``, ``pready`` and ``pslverr`` were known after reset in the RTL and in the final netlist. ``arr_mask`` and ``arr_entry`` stay unknown until the first step writes them, so the array must qualify them with ``arr_valid``.
 
 Scan and test mode
 ------------------
 
 In functional operation ``scan_en`` and ``scan_mode`` must be held at 0. For shift, both are set to 1 and all three clocks run at 10 ns. ``scan_en`` opens every clock gate through its test enable, and ``scan_mode`` bypasses the reset synchronizers so that the tester controls each reset pin directly. In shift the scan ports are timed with a delay of at most half the period against the mean clock arrival of their registers.
 
-There are 22 chains, each within one clock domain, so no lockup latches are needed. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A chain can invert between its ends, so patterns must be generated from the delivered netlists, which fix the order and polarity of every chain. The lengths below are those that the scan shift simulation of run 18 (``make scan-shift``) found on the final netlists. Every chain of the three levels shifted without error.
+There are 22 chains, each within one clock domain, so no lockup latches are needed. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A chain can invert between its ends, so patterns must be generated from the delivered netlists, which fix the order and polarity of every chain. The lengths below are those that the scan shift simulation of run 28 (``make scan-shift``) found on the final netlists. Every chain of the three levels shifted without error.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +182,7 @@ Supplies and bumps
 
 The block has one supply domain, ``VDD`` and ``VSS``, at the kit's nominal 0.70 V, and it is timed at 0.63 V (SS) and 0.77 V (FF). Its supply pins are the M9 straps of its mesh, 76 of each net, 2 um wide, with one ``VDD`` and ``VSS`` pair every 6.4 um across the whole width. The mesh is on M8 and M9 and drops to the partitions' M6 pins. Static drop is limited to 3% on each rail, of which 2% is in the top's mesh and 1% inside a partition. It is measured from the bumps, which the analysis takes as ideal sources, so any drop above the bumps belongs to the chip's own budget.
 
-The top's analysis counts each partition at the power of its own sign-off run, 39.83 mW for every slice and 17.98 mW for the corrector. Run 18 gave these drops.
+The top's analysis counts each partition at the power of its own sign-off run, 39.85 mW for every slice and 18.03 mW for the corrector. Run 28 gave these drops.
 
 .. list-table::
    :header-rows: 1
@@ -193,14 +193,14 @@ The top's analysis counts each partition at the power of its own sign-off run, 3
      - Limit
    * - ``tdi_feeder`` mesh
      - 1.61% (11.3 mV), at ``u_row_fifo.u_bank_2``
-     - 1.65% (11.6 mV), at ``u_corrector``
+     - 1.66% (11.6 mV), at ``u_corrector``
      - 2%
    * - ``tdi_slice``
-     - 0.45% (3.15 mV)
-     - 0.43% (2.99 mV)
+     - 0.41% (2.85 mV)
+     - 0.39% (2.72 mV)
      - 1%
    * - ``dose_corrector``
-     - 0.42% (2.91 mV)
+     - 0.41% (2.88 mV)
      - 0.42% (2.97 mV)
      - 1%
 
@@ -208,12 +208,12 @@ Even with the worst figures of the two levels added, the drop stays at 2.08% or 
 
 The die's bump map belongs to the chip, so these figures rest on an assumed flip-chip array over the feeder. It has 10 by 5 bump sites on a 50 um grid, at x = 25 to 475 um and y = 25 to 225 um in the block's coordinates, with ``VDD`` and ``VSS`` alternating and ``VDD`` at the south-west site. Each bump is a 16 um pad that lands on every M9 strap of its own net under it, and each such strap is fed at the bump's centre and 7 um to either side, which gives 189 feed points for each net. ``scripts/bump_sources.tcl`` writes these points from the top's floorplan database into ``signoff/tdi_feeder.bumps.toml``, which sign-off's drop analysis reads.
 
-At integration the chip's bump map replaces the assumed array. The chip supplies the centre and net of every bump over the feeder, in the block's own coordinates (origin at the south-west corner of the outline, as in the abstract), and these sites take the place of the assumed grid in ``scripts/bump_sources.tcl``. ``make signoff/tdi_feeder.bumps.toml`` then writes the feed points again, and the top's sign-off is run again for its drop. Every bump must land on at least one M9 strap of its own net, or the script stops. A chip map that is sparser over the feeder than the assumed array will generally raise the drop, and the top's mesh has 0.35 points of its 2% left on ``VSS``.
+At integration the chip's bump map replaces the assumed array. The chip supplies the centre and net of every bump over the feeder, in the block's own coordinates (origin at the south-west corner of the outline, as in the abstract), and these sites take the place of the assumed grid in ``scripts/bump_sources.tcl``. ``make signoff/tdi_feeder.bumps.toml`` then writes the feed points again, and the top's sign-off is run again for its drop. Every bump must land on at least one M9 strap of its own net, or the script stops. A chip map that is sparser over the feeder than the assumed array will generally raise the drop, and the top's mesh has 0.34 points of its 2% left on ``VSS``.
 
 Power
 -----
 
-In the sustained workload of run 18 (``func`` mode, TT, every clock at its functional period), sign-off gave these figures. The top's figure is the whole block, with each partition counted at its own run's figure.
+In the sustained workload of run 28 (``func`` mode, TT, every clock at its functional period), sign-off gave these figures. The top's figure is the whole block, with each partition counted at its own run's figure.
 
 .. list-table::
    :header-rows: 1
@@ -221,18 +221,18 @@ In the sustained workload of run 18 (``func`` mode, TT, every clock at its funct
    * - Level
      - Power (mW)
    * - ``tdi_slice``, each
-     - 39.83
+     - 39.85
    * - ``dose_corrector``
-     - 17.98
+     - 18.03
    * - ``tdi_feeder``, whole block
-     - 218.0
+     - 218.1
 
-That leaves about 40.7 mW for the top's own cells and its six FIFO macros. The figures rest on the typical-only SRAM views and on the macro power that the drop analysis assumes (4 mW for each ``fakeram7_64x256`` and 1 mW for each ``fakeregfile_32x46`` over the Liberty power), so they are estimates. Glitch power is left out, because the activity comes from a simulation without cell delays.
+That leaves about 40.6 mW for the top's own cells and its six FIFO macros. The figures rest on the typical-only SRAM views and on the macro power that the drop analysis assumes (4 mW for each ``fakeram7_64x256`` and 1 mW for each ``fakeregfile_32x46`` over the Liberty power), so they are estimates. Glitch power is left out, because the activity comes from a simulation without cell delays.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level into ``build/handoff/`` from the final databases, sign-off's extraction and the flat arrival report, all of which ``make signoff`` leaves behind. It runs no stage of the flow. If an input is missing or older than the final database that it belongs to, the target names every such file, removes the manifest and fails. The folder holds the views and the manifest alone. Logs, slack figures and input checksums go to ``build/handoff_logs/``, and a file of an earlier hand-off that is no longer delivered is removed before the manifest is written. Views that an OpenROAD session writes are written again only when the checksum of one of their inputs changes. On the release 1.1 databases, with ``THREADS=4`` and three sessions side by side, ``make handoff`` wrote 40 files and the manifest in 212 s, and ``make handoff-check`` took 49 s (runs/handoff_views.rst).
+``make handoff`` writes the views of every level into ``build/handoff/`` from the final databases, sign-off's extraction and the flat arrival report, all of which ``make signoff`` leaves behind. It runs no stage of the flow. If an input is missing or older than the final database that it belongs to, the target names every such file, removes the manifest and fails. The folder holds the views and the manifest alone. Logs, slack figures and input checksums go to ``build/handoff_logs/``, and a file of an earlier hand-off that is no longer delivered is removed before the manifest is written. Views that an OpenROAD session writes are written again only when the checksum of one of their inputs changes. On the databases of run 28, with ``THREADS=4`` and three sessions side by side, ``make handoff`` wrote the views in about 300 s and ``make handoff-check`` took 56 s (runs/handoff_views.rst).
 
 In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corrector``, ``MODE`` for ``func`` and ``shift``, and ``CORNER`` for ``slow`` and ``fast``.
 
@@ -290,7 +290,7 @@ The register nearest the mean differs between the corners, so each corner has it
 Clock arrival
 ~~~~~~~~~~~~~
 
-``clock_arrival.txt`` gives, at SS and at FF, the arrival of the ``clk`` edge at every partition clock pin, SRAM clock pin and array-port register, and the arrival of the ``link_clk`` edge at the write clock pins (``wclk``) of the six row FIFO macros, each counted from its own clock pin. The read clock pins (``rclk``) are reported under ``clk``. In the arrival report of the release 1.1 databases, ``wclk`` is reached 112.4 to 162.7 ps after the ``link_clk`` pin at SS and 63.4 to 106.0 ps at FF (late arrival).
+``clock_arrival.txt`` gives, at SS and at FF, the arrival of the ``clk`` edge at every partition clock pin, SRAM clock pin and array-port register, and the arrival of the ``link_clk`` edge at the write clock pins (``wclk``) of the six row FIFO macros, each counted from its own clock pin. The read clock pins (``rclk``) are reported under ``clk``. In the arrival report of run 28, ``wclk`` is reached 118.9 to 165.9 ps after the ``link_clk`` pin at SS and 65.8 to 99.1 ps at FF (late arrival).
 
 Checking the hand-off
 ~~~~~~~~~~~~~~~~~~~~~
@@ -318,7 +318,7 @@ It exits with a non-zero status if any item fails. ``make handoff-check-cases`` 
 Spare cells
 -----------
 
-Every level carries groups of spare cells, so that a later logic change can be made in the metal layers alone. A group is ten LVT cells side by side in one row, with every input on the group's own tie cell and every output open. The groups are created right after global placement by ``flow/common/spare_cells.tcl`` and fixed there (placement status ``FIRM``), so legalization, repair and the tree builder never move them. Their centres are spread evenly by k-means over sample points of the free rows that have at least four registers within about 20 um, which keeps them among the logic that a change would touch and out of the macro and partition halos, where the rows are cut. A spare flop is a clock sink, and spares in empty corners or in the channels between slices widened the top's tree by 150 ps in a first build. At the top they also stay out of the port band along the north edge. Group ``G`` is numbered from south to north. The spares are not in release 1.1, and the figures in this section come from the placed databases of run record "Spare cells at every level".
+Every level carries groups of spare cells, so that a later logic change can be made in the metal layers alone. A group is ten LVT cells side by side in one row, with every input on the group's own tie cell and every output open. The groups are created right after global placement by ``flow/common/spare_cells.tcl`` and fixed there (placement status ``FIRM``), so legalization, repair and the tree builder never move them. Their centres are spread evenly by k-means over sample points of the free rows that have at least four registers within about 20 um, which keeps them among the logic that a change would touch and out of the macro and partition halos, where the rows are cut. A spare flop is a clock sink, and spares in empty corners or in the channels between slices widened the top's tree by 150 ps in a first build. At the top they also stay out of the port band along the north edge. Group ``G`` is numbered from south to north. Release 1.2 is the first with spares, and the figures in this section are those of run 28's final layouts. The run record "Spare cells at every level" gives the trials that set the groups.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,7 @@ A group covers 1.108 um2 and 4.10 um of row, plus twice the level's cell padding
      - 24
      - 240
      - 26.6
-     - 0.88%
+     - 0.87%
      - 0.13 point
    * - ``dose_corrector``
      - 18
@@ -378,7 +378,7 @@ A group covers 1.108 um2 and 4.10 um of row, plus twice the level's cell padding
      - 1.02%
      - not judged
 
-The share is taken over the standard cells of the final layouts of release 1.1, without taps and macros (3,030.1 um2 in the slice, 1,964.8 um2 in the corrector and 1,835.9 um2 at the top). The corrector and the top carry about 1%. The slice's final layout stood at 54.30% against the upper bound of 54.5% of the utilization check, and 1% (27 groups, 0.15 point) would have left 0.05 point for the hold repair of a new build. The slice therefore carries 24 groups of the full mix, 0.88%, which leaves 0.07 point (about 14 um2, or 140 hold cells). The global placement log of each level lists every group's position.
+The share is taken over the standard cells of the final layouts of run 28, without taps and macros (3,064.8 um2 in the slice, 1,979.5 um2 in the corrector and 1,840.1 um2 at the top). The corrector and the top carry about 1%. The slice carries less, because its utilization check passes below 54.5% and release 1.1's final slice stood at 54.30%, where 1% (27 groups, 0.15 point) would have left 0.05 point for the hold repair of a new build. With 24 groups of the full mix the final slice of run 28 stands at 54.47%. The global placement log of each level lists every group's position.
 
 Only the flops are left without ``dont_touch``, because a ``dont_touch`` sink stops the tree builder (ODB-0370). The other cells and the tie nets are ``dont_touch``, so repair neither sizes, buffers nor removes them. A flop's clock pin is on ``clk``, so the tree builder hangs it on a leaf like any other register. Its ``D``, ``SI`` and ``SE`` are tied low, so it launches and captures nothing. A flop with a tied clock pin would be reported as an unclocked register by ``check_setup``, which the flow's checks and sign-off's ``constrained`` check both run. Scan stitching at global placement and the relinking after the tree skip every ``spare_*`` flop. ``scripts/scan_shift.tcl`` and the chain item of ``scripts/check_floorplan.tcl`` count them as spares, and fail a ``spare_*`` flop that is on a chain or has an input off its tie. The hold-buffer, SLVT and utilization checks count the spares as the ordinary LVT cells that they are.
 

@@ -145,7 +145,7 @@ Before and after
 Release 1.2
 -----------
 
-On run 28, the build of release 1.2 at 9144840, ``make handoff`` wrote the hand-off from the final databases in 297 s (4 threads), and ``make handoff-check`` passed on it in 62 s: 40 files, 31 items, every SDC read over the delivered netlist, SPEF and Liberty without a message, with the top's ``func`` hold at FF read there as +12.049 ps, as sign-off reads it.
+On run 28, the build of release 1.2 at 9144840, ``make handoff`` wrote the views from the final databases in about 300 s (4 threads, 04:02 to 04:07), a second invocation after ``make signoff`` ended collected the folder and manifest in 2 s, and ``make handoff-check`` passed on it in 56 s: 40 files, 31 items, every SDC read over the delivered netlist, SPEF and Liberty without a message, with the top's ``func`` hold at FF read there as +12.049 ps, as sign-off reads it.
 
 What was not checked
 --------------------

@@ -312,7 +312,7 @@ The partitions came out as in run 24: the same placement figures, tree and ECO l
 Run 28: release 1.2
 -------------------
 
-Run 28 is ``make -j2 THREADS=7 signoff`` in a fresh clone of 9144840 with an empty build folder, started at 01:15 with nothing committed until it ended. The partitions were built side by side in 34 minutes and the top in 50 more. Stage times, wall seconds, as for run 23:
+Run 28 is ``make -j2 THREADS=7 signoff`` in a fresh clone of 9144840 with an empty build folder, started at 01:15 with nothing committed until it ended. The partitions were built side by side in 32 minutes (01:15 to 01:47) and the top in 52 more (GDS at 02:39). Stage times, wall seconds, as for run 23:
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ Sign-off of the partitions took 13 minutes side by side and that of the top 76, 
 
 The project's own checks: flat timing passed with skew 78.4 ps at SS and 68.9 ps at FF, insertion 523.3 ps, setup +23.5 ps at SS and hold +12.0 ps at FF in ``func`` and +11.9 ps in ``shift``; hold buffers, SLVT share, utilization (54.47% and 53.84%), channels (10.03 um at most), scan shift (slice 4, corrector 2, top 22 chains, every spare flop off them) and the four-state reset runs passed.
 
-``make handoff`` wrote the hand-off from run 28's final databases in 297 s with 4 threads, and ``make handoff-check`` passed on it in 62 s (40 files, 31 items). ``signoff run --release`` gave SIGNOFF PASS on every level: the partitions with 3 cores each, and the top with 5 in 96 minutes, side by side with the top's sign-off and own checks::
+An earlier invocation of ``make handoff`` on run 28's final databases, started while the own checks still ran, wrote the views between 04:02 and 04:07 with 4 threads (about 300 s). Once ``make signoff`` had ended, ``make handoff`` collected the folder and its manifest in 2 s, and ``make handoff-check`` passed on it in 56 s (40 files, 31 items). ``signoff run --release`` gave SIGNOFF PASS on every level: the partitions with 3 cores each, and the top with 5 in 96 minutes, side by side with the top's sign-off and own checks::
 
     SIGNOFF PASS tdi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dose_corrector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -4,7 +4,7 @@ Goldeneye-TDI is the time-delay-integration pattern feeder for one 1,024-column 
 
 ![placed top level](runs/tdi_feeder.png)
 
-Release 1.2 is commit 9144840. Run 28, `make -j2 THREADS=7 signoff` from a fresh clone of that commit with an empty build folder, gave SIGNOFF PASS at every level, the record check included, and every own check passed. Its layouts equal those of run 27, the clean build from which the figures were recorded. `make handoff` and `make handoff-check` passed on its layouts (40 files, 31 items), and `signoff run --release` gave SIGNOFF PASS on every level. Release 1.1 (00bd75a, run 18) still builds from its commit. There are no open items, so the project has no `signoff/pending` list. One surviving mutant at the top, `u_gearbox.position[0]` inverted in the gearbox's span test, was first reported in run 28. It changes no output, because the span test does not read that bit, and the specification (Verification, Mutants) gives the reason. Sign-off's mutants check passed.
+Release 1.2 is commit 9144840. Run 28, `make -j2 THREADS=7 signoff` from a fresh clone of that commit with an empty build folder, gave SIGNOFF PASS at every level, the record check included, and every own check passed. Its layouts equal those of run 27, the clean build from which the figures were recorded. `make handoff` and `make handoff-check` passed on its layouts (40 files, 31 items), and `signoff run --release` gave SIGNOFF PASS on every level. Release 1.1 (00bd75a, run 18) still builds from its commit. There are no open items, so the project has no `signoff/pending` list. Of the top's seven surviving mutants, one was first reported in run 28: `u_gearbox.position[0]` inverted in the gearbox's span test. It changes no output, because the span test does not read that bit. The specification (Verification, Mutants) gives the reason for each survivor. Sign-off's mutants check passed.
 
 Release 1.2 brings spare cells at every level, stand-alone hand-off views with `make handoff-check`, a request register on a tap of its own and a shift pass that spends only the `func` slack that a path can spare, a clock trim for both corners, an ECO that routes every pass once and repairs setup, and register shares that the partitions' layouts meet. Against release 1.1:
 
@@ -17,8 +17,8 @@ Release 1.2 brings spare cells at every level, stand-alone hand-off views with `
 | sign-off setup at SS, slice / corrector / top | +6.2 / +9.0 / +0.2 ps | +11.9 / +17.1 / +21.0 ps |
 | sign-off hold, slice / corrector / top | +6.5 / +1.2 / +12.0 ps | +10.5 / +12.0 / +12.0 ps |
 | hold buffers, flat / slice / corrector / top | 7.38 / 8.82 / 2.08 / 3.50% | 7.45 / 9.05 / 1.72 / 3.00% |
-| shift cells on functional inputs at the top | counted as partition ports (302) | listed as their own cause (299, 30.5 um2, on `link_data`) |
-| spare cells, slice / corrector / top | none | 240 / 180 / 170 cells, 0.88 / 1.0 / 1.2% of standard-cell area |
+| shift cells on functional inputs at the top | counted as partition ports (302) | listed as their own cause (299, 30.5 um2: 256 on `link_data`, 32 on `pwdata`, 9 on `paddr`, 2 on `arr_shift_req`) |
+| spare cells, slice / corrector / top | none | 240 / 180 / 170 cells, 0.87 / 1.01 / 1.02% of standard-cell area |
 | utilization, slice / corrector | 54.30% / 53.69% | 54.47% / 53.84% |
 | standard-cell area, slice / corrector / top (sign-off) | 3,030.1 / 1,964.8 / 1,835.9 um2 | 3,064.8 / 1,979.5 / 1,840.1 um2 |
 | synthesized cells, slice / corrector / top | 15,123 / 13,426 / 10,901 | the same |
@@ -79,4 +79,4 @@ The test command, which CI runs on every change, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on each level, `signoff run --early` on each level, the `tdi_slice` flow through global placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, and the floorplan and scan check, and closes with a line `N passed, N failed`.
 
-`make signoff` builds every level from this checkout to GDS (both partitions side by side under `make -j2`, their LEF, Liberty and clock arrival from the routed layouts, then the top), runs `signoff run` on each level (the partitions side by side, then the top) and the project's own checks (`make own-checks`), and fails unless every level gives SIGNOFF PASS and every own check passes. It runs outside CI. Run 28 ran it as `make -j2 THREADS=7 signoff` from a fresh clone: the build took 34 minutes for both partitions and 50 for the top, and sign-off 13 minutes for the partitions and 76 for the top, which ran beside the `--release` runs (runs/release_1_2.rst). `make handoff` then collects the hand-off views from the final databases (doc/integration.rst). Single stages: `make place-<level>`, `cts-<level>`, `route-<level>`, `eco-<level>`, `final-<level>`, `gds-<level>` and `views-<level>` for the partitions. Every stage writes a database under `build/<level>/` and starts again only when the content of its inputs changes.
+`make signoff` builds every level from this checkout to GDS (both partitions side by side under `make -j2`, their LEF, Liberty and clock arrival from the routed layouts, then the top), runs `signoff run` on each level (the partitions side by side, then the top) and the project's own checks (`make own-checks`), and fails unless every level gives SIGNOFF PASS and every own check passes. It runs outside CI. Run 28 ran it as `make -j2 THREADS=7 signoff` from a fresh clone: the build took 32 minutes for both partitions and 52 for the top, and sign-off 13 minutes for the partitions and 76 for the top, which ran beside the `--release` runs (runs/release_1_2.rst). `make handoff` then collects the hand-off views from the final databases (doc/integration.rst). Single stages: `make place-<level>`, `cts-<level>`, `route-<level>`, `eco-<level>`, `final-<level>`, `gds-<level>` and `views-<level>` for the partitions. Every stage writes a database under `build/<level>/` and starts again only when the content of its inputs changes.
