@@ -97,7 +97,9 @@ Flat timing
 
     sta -no_init -exit scripts/flat_timing.tcl
 
-The script starts four sessions of ``sta`` on one thread each, for the slow and fast corners in the ``func`` and ``shift`` modes. A session reads the kit's LVT and SLVT Liberty of its corner and the macros' typical-only Liberty, links the three netlists into one flat design (the partitions as netlists, not as their abstracts), sources the top's SDC with ``clock_tree_built`` set, so that clocks are propagated and the 10% macro derate applies, and then reads the top's SPEF and one SPEF per partition instance with ``-path``. A loaded net without parasitics, or with parasitics on one side of a partition pin only, fails the run.
+The script starts four sessions of ``sta`` on one thread each, for the slow and fast corners in the ``func`` and ``shift`` modes. A session reads the kit's LVT and SLVT Liberty of its corner and the macros' typical-only Liberty, links the three netlists into one flat design (the partitions as netlists, not as their abstracts), sources the top's SDC with ``clock_tree_built`` set, so that clocks are propagated and the 10% macro derate applies, and then reads the top's SPEF and one SPEF per partition instance with ``-path``. A loaded net without parasitics, or with parasitics on one side of a partition pin only, fails the run, and so does any endpoint that ``check_setup -unconstrained_endpoints`` finds in either mode.
+
+In ``shift`` the sessions read copies of the kit's sequential libraries (``clock_gate_copy`` in ``scripts/kit_liberty.tcl``) in which the clock-gate cells' ``CLK`` to ``GCLK`` arc has no condition. OpenSTA disables that arc under its condition ``(ENA) + (!ENA * SE)`` once ``SE`` is held at 1, and the 2,560 registers behind each slice's row-buffer gates would then have no clock in ``shift``. Sign-off reads the kit in the same way.
 
 Insertion is the late arrival of the rising ``clk`` edge at every flop and SRAM clock pin of the ``clk`` domain, counted from the ``clk`` pin. Skew is the largest minus the smallest of the same late arrivals over every sink, early SRAM taps included. Insertion is judged at the slow corner and skew at both. Setup and hold slack must not be negative at either corner in either mode.
 
@@ -160,4 +162,4 @@ Every check was seen to fail on a bad input that the script in ``tests/cases/`` 
      - an RTL copy whose APB reset loads ``pslverr`` with an unknown
      - ``pslverr`` unknown in all 500 samples, FAIL
 
-The flat timing script also failed with the slice's SPEF given for the corrector, on every loaded net of the corrector. It also failed when it looked for sign-off's parasitics under the names ``slow`` and ``fast``, since the files are named by corner (``SS``, ``FF``): every session stopped on the missing file. It has run on the final netlists with sign-off's extracted parasitics of every release build since run 13 (``runs/full_pass.rst``), last in run 28.
+The flat timing script also failed with the slice's SPEF given for the corrector, on every loaded net of the corrector. It also failed when it looked for sign-off's parasitics under the names ``slow`` and ``fast``, since the files are named by corner (``SS``, ``FF``): every session stopped on the missing file. It has run on the final netlists with sign-off's extracted parasitics of every release build since run 13 (``runs/full_pass.rst``), last in run 28. On run 28's netlists with the kit's own sequential libraries in ``shift``, the unconstrained-endpoint item failed with 10,240 endpoints at both corners, the registers behind the row-buffer gates of the four slices (run record "Shift timing through the clock gates").

@@ -253,7 +253,7 @@ In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corr
      - the final database and the flow's own extraction, with ``scan_en`` and ``scan_mode`` at 0 and without the SDC's driving cells
    * - timing models, ``shift``
      - ``LEVEL_shift_slow.lib``, ``LEVEL_shift_fast.lib``
-     - as the ``func`` models, with ``scan_en`` and ``scan_mode`` at 1 and the constants of ``constraints/LEVEL.shift.sdc``. The top's shift models are written over the partitions' shift models.
+     - as the ``func`` models, with ``scan_en`` and ``scan_mode`` at 1 and the constants of ``constraints/LEVEL.shift.sdc``, over the clock-gate copies of the kit's sequential libraries described below. The top's shift models are written over the partitions' shift models.
    * - netlist
      - ``LEVEL.v``
      - the final netlist. The top instantiates ``tdi_slice`` four times and ``dose_corrector`` once, and their modules are in their own files.
@@ -274,7 +274,11 @@ The checksums can be verified with ``grep -v '^#' manifest.txt | sha256sum -c`` 
 
 Every abstract obstructs each layer that its level uses over the whole outline, M1 to M6 for a partition and M1 to M9 for the top, so a parent router reaches the block only at its pins. The pins of the partitions' abstracts are the same as those that the top's flow has always read. The cell area of every timing model is the area of its outline (20,653.88 um² for the slice, 10,032.21 um² for the corrector and 127,321.89 um² for the top), not the area of the cells inside it.
 
-The top must be timed in ``shift`` over the partitions' ``shift`` models, because the ``func`` models do not time ``shift`` as the partitions' netlists do. The two sets have the same arcs and values at every data port, with three exceptions. The clock insertion of each model (``min_clock_tree_path`` and ``max_clock_tree_path``) is taken over the registers that the clock reaches in its own mode. The top's ``shift`` models have no setup arcs on ``rst_n``, ``link_rst_n`` and ``presetn``, which the tester holds at 1 while shifting. The ``shift`` models leave out the slice's ``scan_in[0]`` and ``scan_out[3]`` (at the top ``scan_in[4s]`` and ``scan_out[4s+3]`` of slice ``s``), because OpenSTA propagates no clock through the slice's clock gates (``ICGx1_ASAP7_75t_L``) with ``scan_en`` at 1. The first register of chain 0 and the last of chain 3 sit behind those gates, so these ports are not timed in ``shift``, in the models or in the slice's own netlist.
+The top must be timed in ``shift`` over the partitions' ``shift`` models, because the ``func`` models do not time ``shift`` as the partitions' netlists do. The two sets have the same arcs and values at every data port, with two exceptions. The clock insertion of each model (``min_clock_tree_path`` and ``max_clock_tree_path``) is taken over the registers that the clock reaches in its own mode, and the slice's differ by less than 0.3 ps. The top's ``shift`` models have no setup arcs on ``rst_n``, ``link_rst_n`` and ``presetn``, which the tester holds at 1 while shifting.
+
+OpenSTA disables the ``CLK`` to ``GCLK`` arc of the kit's clock gates (``ICGx1_ASAP7_75t_L``), whose condition is ``(ENA) + (!ENA * SE)``, once ``SE`` is held at 1. With the kit's Liberty as it is, the 2,560 registers behind each slice's row-buffer gates have no clock in ``shift``, and the scan ports whose chains start or end among them (the slice's ``scan_in[0]``, ``scan_out[0]``, ``scan_out[2]`` and ``scan_out[3]``) get no arcs. The ``shift`` models are therefore written over copies of the kit's sequential libraries in which that arc has no condition, as sign-off reads them (``clock_gate_copy`` in ``scripts/kit_liberty.tcl``), and ``make handoff-check`` reads the ``shift`` SDC files over the same copies. A receiving team that times a slice's netlist in ``shift`` with OpenSTA needs the same copy, or it leaves those registers untimed.
+
+Every model gives ``VDD`` and ``VSS`` as supply pins (``pg_pin``) at the model's nominal voltage, as the abstract gives them, and the netlists do not connect them. ``write_timing_model`` writes them as signal inputs, and ``flow/common/handoff_liberty.tcl`` rewrites them as the hand-off is written. The top's flow reads the partitions' models as ``write_timing_model`` wrote them.
 
 The kit has one set of RC rules, so sign-off's slow and fast extractions are the same file. ``make handoff`` compares them and fails if they differ, and one copy is delivered for both corners.
 
@@ -305,15 +309,15 @@ Checking the hand-off
    * - outline, each level
      - the abstract's size equals the GDS outline (``DIEAREA``), and for every metal layer that has shapes in the GDS the abstract's obstruction covers the outline
    * - Liberty, each model
-     - every attribute ends with its semicolon, OpenSTA and Yosys (``read_liberty -lib``) read it without a message, and the cell's area equals the outline's
+     - every attribute ends with its semicolon, ``VDD`` and ``VSS`` are supply pins, OpenSTA and Yosys (``read_liberty -lib``) read it without a message, and the cell's area equals the outline's
    * - SDC, each level, mode and corner
-     - every command is a plain SDC command with object queries alone inside brackets (no ``source``, procedure, variable or expression), and OpenSTA reads it over the delivered netlist, parasitics and models (kit cells and SRAM views, and for the top the partitions' models of the mode and corner) with no warning or error, and every loaded net is annotated
+     - every command is a plain SDC command with object queries alone inside brackets (no ``source``, procedure, variable or expression), and OpenSTA reads it over the delivered netlist, parasitics and models (kit cells and SRAM views, and for the top the partitions' models of the mode and corner) with no warning or error, every loaded net is annotated, and no endpoint is unconstrained. The ``shift`` files are read over the clock-gate copies of the kit's sequential libraries.
    * - manifest
      - every file of the folder is listed and matches its checksum
    * - the folder
      - no model or SDC file other than those above is present
 
-It exits with a non-zero status if any item fails. ``make handoff-check-cases`` runs it on the bad inputs in ``tests/cases/`` (a model with the area line that ``write_timing_model`` writes, the top's abstract with its obstruction 1.08 um short of the east edge, an SDC that sources the sign-off procedures, an SDC that names a port that does not exist, and a manifest whose checksums were not taken from the files) and fails if any of them passes.
+It exits with a non-zero status if any item fails. ``make handoff-check-cases`` runs it on the bad inputs in ``tests/cases/`` (a model with the area line that ``write_timing_model`` writes, a model with its supply pins as signal inputs, the top's abstract with its obstruction 1.08 um short of the east edge, an SDC that sources the sign-off procedures, an SDC that names a port that does not exist, an SDC without port delays, and a manifest whose checksums were not taken from the files) and fails if any of them passes.
 
 Spare cells
 -----------

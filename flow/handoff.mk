@@ -58,7 +58,7 @@ $(HANDOFF)/$(1).spef: handoff-inputs
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_spef,$(level))))
 
-# partition abstracts and func models, as the flow wrote them, and a line
+# partition abstracts and func models as the flow wrote them, with a line
 # in each abstract that names its source
 define handoff_lef
 HANDOFF_FILES += $(HANDOFF)/$(1).lef
@@ -70,10 +70,20 @@ $(HANDOFF)/$(1).lef: handoff-inputs
 	    cat build/$(1)/$(1).lef; } > $$@
 endef
 
+# model NAME SOURCE DATABASE, copied with its supply pins as power pins
+define handoff_supply
+HANDOFF_FILES += $(HANDOFF)/$(1)
+HANDOFF_CHECKS += $(2):$(3)
+
+$(HANDOFF)/$(1): handoff-inputs
+	@mkdir -p $$(@D)
+	tclsh flow/common/handoff_liberty.tcl $(2) $$@
+endef
+
 $(foreach level,$(PARTITIONS), \
     $(eval $(call handoff_lef,$(level))) \
     $(foreach corner,$(HANDOFF_CORNERS), \
-        $(eval $(call handoff_copy,$(level)_$(corner).lib,build/$(level)/$(level)_$(corner).lib,$(call final_db,$(level))))))
+        $(eval $(call handoff_supply,$(level)_$(corner).lib,build/$(level)/$(level)_$(corner).lib,$(call final_db,$(level))))))
 
 # The flat report reads every level's netlist and sign-off parasitics, so
 # it must be newer than all of them.
@@ -152,13 +162,13 @@ define handoff_model
 HANDOFF_FILES += $(HANDOFF)/$(1)_$(if $(filter shift,$(2)),shift_)$(3).lib $(4)
 
 $(HANDOFF)/$(1)_$(if $(filter shift,$(2)),shift_)$(3).lib $(4) &: $(HANDOFF_LOGS)/$(1)_models.sha
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=constraints/$(1).$(2).sdc HANDOFF=$(HANDOFF) THREADS=$$(THREADS) \
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=constraints/$(1).$(2).sdc HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) THREADS=$$(THREADS) \
 	    $(if $(4),WRITE_LEF=1) $$(OPENROAD) flow/common/handoff_views.tcl > $(HANDOFF_LOGS)/model_$(1)_$(2)_$(3).log 2>&1
 endef
 
 MODEL_INPUTS = $(call final_db,$(1)) build/$(1)/6_final.spef $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) \
     flow/$(1)/settings.tcl flow/common/partition_settings.tcl flow/common/open.tcl \
-    flow/common/handoff_views.tcl flow/common/view_outline.tcl \
+    flow/common/handoff_views.tcl flow/common/view_outline.tcl flow/common/handoff_liberty.tcl scripts/kit_liberty.tcl \
     $(if $(filter tdi_feeder,$(1)),$(foreach level,$(PARTITIONS),build/$(level)/$(level).lef \
         $(foreach corner,$(HANDOFF_CORNERS),build/$(level)/$(level)_$(corner).lib)))
 PARTITION_SHIFT_MODELS = $(foreach level,$(PARTITIONS),$(foreach corner,$(SIGNOFF_CORNERS),$(HANDOFF)/$(level)_shift_$(corner).lib))
@@ -207,9 +217,11 @@ handoff-check:
 
 # kind:level:file:word, where the word must appear in the item's failure
 HANDOFF_CASES := liberty:tdi_slice:tests/cases/handoff_unmended_area.lib:semicolon \
+    liberty:tdi_slice:tests/cases/handoff_supply_inputs.lib:signal \
     outline:tdi_feeder:tests/cases/handoff_short_obstruction.lef:open \
     sdc:tdi_slice:tests/cases/handoff_sourced_file.sdc:source \
     sdc:tdi_slice:tests/cases/handoff_unmatched_port.sdc:mask_ready \
+    sdc:tdi_slice:tests/cases/handoff_no_port_delays.sdc:unconstrained \
     manifest:all:tests/cases/handoff_wrong_checksums.txt:checksum
 handoff-check-cases:
 	@test -f $(HANDOFF)/manifest.txt || { echo "handoff-check-cases: $(HANDOFF) has no manifest, run make handoff first"; exit 1; }

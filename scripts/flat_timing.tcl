@@ -79,6 +79,8 @@ if {![info exists ::env(CORNER)]} {
         foreach corner {slow fast} {
             if {![dict exists $results $mode $corner]} continue
             set result [dict get $results $mode $corner]
+            set count [dict get $result unconstrained]
+            report_item [expr {$count == 0}] "constrained $mode $corner" "$count unconstrained endpoints"
             foreach check {setup hold} {
                 set slack [dict get $result ${check}_slack]
                 report_item [expr {$slack >= 0}] "$check $mode $corner" [format "worst slack %.1f ps" $slack]
@@ -133,7 +135,7 @@ set mode $::env(MODE)
 set process [dict get {slow SS fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 source [file join [file dirname [info script]] kit_liberty.tcl]
-read_kit_liberty $platform $process $memories
+read_kit_liberty $platform $process $memories [expr {$mode eq "shift" ? "$out/liberty" : ""}]
 
 # the partitions are linked as netlists, not as their abstracts
 foreach netlist $netlists {
@@ -162,6 +164,17 @@ if {$with_parasitics} {
 set results [dict create \
     setup_slack [worst_slack -max] \
     hold_slack [worst_slack -min]]
+
+# endpoints without a clock or a delay
+check_setup -unconstrained_endpoints > $out/unconstrained_${mode}_$corner.txt
+set text [string trim [read_text $out/unconstrained_${mode}_$corner.txt]]
+if {$text eq ""} {
+    dict set results unconstrained 0
+} elseif {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $text -> count]} {
+    dict set results unconstrained $count
+} else {
+    error "can't read the unconstrained endpoints: $text"
+}
 
 # worst endpoints and the worst path of each kind, for the run records
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $out/hold_${mode}_$corner.txt

@@ -203,6 +203,15 @@ proc check_liberty {level lib} {
             return [list 0 "line $number ends without its semicolon: [string trim $line]"]
         }
     }
+    set text [read_text $lib]
+    foreach net {VDD VSS} {
+        if {[regexp "(^|\\s)pin\\(\"$net\"\\)" $text]} {
+            return [list 0 "$net is a signal pin, not a supply pin"]
+        }
+        if {![regexp "(^|\\s)pg_pin\\(\"$net\"\\)" $text]} {
+            return [list 0 "no supply pin $net"]
+        }
+    }
     set name [file tail $lib]
     lassign [session sta_$name] code log
     if {$code ne "0"} {
@@ -224,7 +233,7 @@ proc check_liberty {level lib} {
     if {abs($area - $outline) > 0.01} {
         return [list 0 [format "area %.4f um2, not the outline's %.4f um2" $area $outline]]
     }
-    return [list 1 [format "read by OpenSTA and Yosys, area %.4f um2 as the outline" $area]]
+    return [list 1 [format "read by OpenSTA and Yosys, area %.4f um2 as the outline, VDD and VSS as supply pins" $area]]
 }
 
 proc check_sdc {level sdc} {
@@ -272,7 +281,10 @@ proc check_sdc {level sdc} {
         return [list 0 "[llength $unannotated] loaded nets without parasitics (first [lindex $unannotated 0]),\
             [dict get $result partial] in part"]
     }
-    return [list 1 "read without a message, every loaded net annotated,\
+    if {[dict get $result unconstrained]} {
+        return [list 0 "[dict get $result unconstrained] unconstrained endpoints"]
+    }
+    return [list 1 "read without a message, every loaded net annotated and every endpoint constrained,\
         worst setup [dict get $result setup] ps, hold [dict get $result hold] ps"]
 }
 

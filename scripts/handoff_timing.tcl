@@ -24,9 +24,10 @@ set corner $::env(CORNER)
 set process [dict get {slow SS fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# kit libraries of the corner
+# kit libraries of the corner, in shift with the clock gates passing the clock
 source [file join [file dirname [info script]] kit_liberty.tcl]
-read_kit_liberty $platform $process {fakeram7_64x256 fakeregfile_32x46}
+read_kit_liberty $platform $process {fakeram7_64x256 fakeregfile_32x46} \
+    [expr {$mode eq "shift" ? "[file dirname $::env(RESULT)]/liberty" : ""}]
 
 # the partitions' models of the mode
 if {$level eq "tdi_feeder"} {
@@ -78,8 +79,20 @@ if {$partial < 0} {
     error "can't read the parasitic annotation report"
 }
 
+# every endpoint constrained
+set report [file rootname $::env(RESULT)].unconstrained
+check_setup -unconstrained_endpoints > $report
+set file [open $report]
+set text [string trim [read $file]]
+close $file
+if {$text eq ""} {
+    set unconstrained 0
+} elseif {![regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $text -> unconstrained]} {
+    error "can't read the unconstrained endpoints: $text"
+}
+
 set file [open $::env(RESULT) w]
-puts $file [list unannotated $unannotated partial $partial \
+puts $file [list unannotated $unannotated partial $partial unconstrained $unconstrained \
     setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e12}]] \
     hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e12}]]]
 close $file

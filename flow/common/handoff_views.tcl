@@ -16,6 +16,22 @@ proc adjust_macro_views {args} {
 }
 trace add variable ::macro_libs write adjust_macro_views
 
+# The shift session reads the kit's sequential libraries from copies whose
+# clock gates pass the clock with SE at 1, or the registers behind the
+# slice's row-buffer gates and the scan ports next to them have no arcs.
+if {$mode eq "shift"} {
+    source scripts/kit_liberty.tcl
+    rename ::read_liberty ::read_kit_view
+    proc ::read_liberty {args} {
+        set path [lindex $args end]
+        if {[string match */asap7sc7p5t_SEQ_* $path]} {
+            set path [clock_gate_copy $path $::env(HANDOFF_LOGS)/liberty]
+            puts "clock gates passing with SE at 1: $path"
+        }
+        ::read_kit_view {*}[lrange $args 0 end-1] $path
+    }
+}
+
 source flow/common/open.tcl
 source flow/common/view_outline.tcl
 puts "macro views at $corner: [dict get $macro_libs $corner]"
@@ -26,7 +42,9 @@ read_final_layout [dict get {func 0 shift 1} $mode]
 set name [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
 write_timing_model -library_name $name $out/$name.lib.part
 mend_model $out/$name.lib.part flow/common/handoff_views.tcl
-file rename -force $out/$name.lib.part $out/$name.lib
+source flow/common/handoff_liberty.tcl
+supply_pins $out/$name.lib.part $out/$name.lib
+file delete $out/$name.lib.part
 if {$mode eq "func" && $corner eq "slow" && [info exists ::env(WRITE_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $out/$level.lef.part
     cover_outline $out/$level.lef.part
