@@ -155,13 +155,18 @@ The design was checked by working concrete cases through it, cycle by cycle or w
    * - H5
      - No level carried spare cells, so a late logic change would need new base layers.
      - minor
-     - Groups of ten spare cells, tied and fixed, at about 1% of each level's standard-cell area (0.88% in the slice, for its utilization), off the scan chains.
+     - Groups of ten spare cells, tied and fixed, at about 1% of each level's standard-cell area (0.87% in the slice, for its utilization), off the scan chains.
      - runs 23 and 28, the scan checks (every spare flop off the chains with its inputs tied) and ``make partition-area`` (slice 54.47%, corrector 53.84% in run 28)
    * - H6
      - The top ECO's first pass stopped twice on DRT-1231, on scan pins whose own old wires were cut at a router worker's edge, and was routed three times (about 17 minutes each).
      - minor
      - Each pass first clears the nets whose wires are cut on their own pins.
      - runs 19, 23, 24, 27 and 28, one attempt for every pass at every level (run record "Top ECO: wire cuts on scan pins stopped the detailed route")
+   * - H7
+     - Read in OpenSTA with the kit's clock-gate view, the slice's ``shift`` SDC left 2,560 endpoints unconstrained, because the gates' ``CLK`` to ``GCLK`` arc is disabled with ``SE`` at 1. Four of the slice's scan ports and sixteen of the top's had no arcs in the ``shift`` models, flat timing did not time those registers in ``shift``, and the models gave ``VDD`` and ``VSS`` as signal inputs.
+     - serious
+     - Flat timing, the ``shift`` models and the hand-off check read copies of the kit's sequential libraries with that arc's condition removed, as sign-off does, and fail on any unconstrained endpoint. The models give the supplies as power and ground pins.
+     - ``make flat-timing``, ``make handoff`` and ``make handoff-check`` on run 28's databases, and their failures on the kit's own libraries and on two new bad inputs (run record "Shift timing through the clock gates")
 
 
 Reset tests
