@@ -195,6 +195,8 @@ if {$with_parasitics} {
         if {$pin eq "NULL"} {
             error "can't find the unannotated driver [string trim $line]"
         }
+        # an output with no net at all, such as a spare cell's
+        if {[$pin net] eq "NULL"} continue
         foreach net [get_nets -of_objects $pin] {
             foreach load [get_pins -of_objects $net] {
                 if {$load ne $pin && [get_property $load direction] eq "input" && ![get_property $load is_hierarchical]} {

@@ -63,6 +63,8 @@ foreach line $lines {
     if {$pin eq "NULL"} {
         error "can't find the unannotated driver [string trim $line]"
     }
+    # an output with no net at all, such as a spare cell's
+    if {[$pin net] eq "NULL"} continue
     foreach net [get_nets -of_objects $pin] {
         set loaded [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
         foreach load [get_pins -of_objects $net] {
