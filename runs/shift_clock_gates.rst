@@ -22,6 +22,8 @@ Fix
 
 The same reading found the models' supply pins written by ``write_timing_model`` as signal inputs (``pin("VDD") { direction : input; }``), which the top's netlist leaves floating on every partition instance, while the abstracts give them as power and ground. The hand-off now writes them as ``pg_pin`` with a ``voltage_map`` at the model's nominal voltage (``flow/common/handoff_liberty.tcl``), and the hand-off check fails a model whose ``VDD`` or ``VSS`` is a signal pin. The flow's own partition views, which the top's flow reads, are unchanged.
 
+Both scripts also pass over an unannotated driver that has no net at all, such as a spare cell's output. Querying its net had printed ``object 'NULL' not found`` 2,010 times in each flat timing session and 179 times in each of the top's SDC checks, without changing a figure.
+
 No layout changed. The flat timing, ``make handoff`` and ``make handoff-check`` were run again on run 28's databases.
 
 Results
