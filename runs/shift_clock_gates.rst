@@ -65,6 +65,12 @@ Results
 
 The registers behind the gates do not set the worst slack in either mode, so no slack moved. The slice's ``shift`` models now differ from its ``func`` models only in the clock insertion (less than 0.3 ps) and the comment line. Apart from the supply pins, the corrector's ``shift`` models and the top's ``func`` models and abstract did not change.
 
+With the sign-off configurations of 3ea77b4, whose only changes since the release are comments, ``signoff run --release`` was run again on run 28's layouts (4, 4 and 7 cores, the top in 73 minutes)::
+
+    SIGNOFF PASS tdi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dose_corrector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tdi_feeder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Failures seen
 -------------
 

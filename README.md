@@ -4,7 +4,7 @@ Goldeneye-TDI is the time-delay-integration pattern feeder for one 1,024-column 
 
 ![placed top level](runs/tdi_feeder.png)
 
-Release 1.2 is commit 9144840. Run 28, `make -j2 THREADS=7 signoff` from a fresh clone of that commit with an empty build folder, gave SIGNOFF PASS at every level, the record check included, and every own check passed. Its layouts equal those of run 27, the clean build from which the figures were recorded. `make handoff` and `make handoff-check` passed on its layouts (40 files, 31 items), and `signoff run --release` gave SIGNOFF PASS on every level. Since the release, the hand-off's `shift` models are written so that OpenSTA times the registers behind the slice's clock gates, the models give their supplies as power pins, and flat timing and `make handoff-check` fail on any unconstrained endpoint (run record "Shift timing through the clock gates"). The flow and the layouts are unchanged, and the hand-off that this checkout writes from run 28's databases passes `make handoff-check`. Release 1.1 (00bd75a, run 18) still builds from its commit. There are no open items, so the project has no `signoff/pending` list. Of the top's seven surviving mutants, one was first reported in run 28: `u_gearbox.position[0]` inverted in the gearbox's span test. It changes no output, because the span test does not read that bit. The specification (Verification, Mutants) gives the reason for each survivor. Sign-off's mutants check passed.
+Release 1.2 is commit 9144840. Run 28, `make -j2 THREADS=7 signoff` from a fresh clone of that commit with an empty build folder, gave SIGNOFF PASS at every level, the record check included, and every own check passed. Its layouts equal those of run 27, the clean build from which the figures were recorded. `make handoff` and `make handoff-check` passed on its layouts (40 files, 31 items), and `signoff run --release` gave SIGNOFF PASS on every level. Since the release, the hand-off's `shift` models are written so that OpenSTA times the registers behind the slice's clock gates, the models give their supplies as power pins, and flat timing and `make handoff-check` fail on any unconstrained endpoint (run record "Shift timing through the clock gates"). The flow and the layouts are unchanged, the hand-off that this checkout writes from run 28's databases passes `make handoff-check`, and `signoff run --release` at 3ea77b4 gave SIGNOFF PASS again on every level of run 28. Release 1.1 (00bd75a, run 18) still builds from its commit. There are no open items, so the project has no `signoff/pending` list. Of the top's seven surviving mutants, one was first reported in run 28: `u_gearbox.position[0]` inverted in the gearbox's span test. It changes no output, because the span test does not read that bit. The specification (Verification, Mutants) gives the reason for each survivor. Sign-off's mutants check passed.
 
 Release 1.2 brings spare cells at every level, stand-alone hand-off views with `make handoff-check`, a request register on a tap of its own and a shift pass that spends only the `func` slack that a path can spare, a clock trim for both corners, an ECO that routes every pass once and repairs setup, and register shares that the partitions' layouts meet. Against release 1.1:
 
