@@ -311,7 +311,7 @@ Checking the hand-off
    * - Liberty, each model
      - every attribute ends with its semicolon, ``VDD`` and ``VSS`` are supply pins, OpenSTA and Yosys (``read_liberty -lib``) read it without a message, and the cell's area equals the outline's
    * - SDC, each level, mode and corner
-     - every command is a plain SDC command with object queries alone inside brackets (no ``source``, procedure, variable or expression), and OpenSTA reads it over the delivered netlist, parasitics and models (kit cells and SRAM views, and for the top the partitions' models of the mode and corner) with no warning or error, every loaded net is annotated, and no endpoint is unconstrained. The ``shift`` files are read over the clock-gate copies of the kit's sequential libraries.
+     - every command is a plain SDC command with object queries alone inside brackets (no ``source``, procedure, variable or expression), and OpenSTA reads it over the delivered netlist, parasitics and models (kit cells and SRAM views, and for the top the partitions' models of the mode and corner) with no warning or error, except that the kit's tap and filler cells, which have no Liberty, are linked as empty boxes, every loaded net is annotated, and no endpoint is unconstrained. The ``shift`` files are read over the clock-gate copies of the kit's sequential libraries.
    * - manifest
      - every file of the folder is listed and matches its checksum
    * - the folder

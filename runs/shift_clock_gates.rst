@@ -77,7 +77,4 @@ Failures seen
 - Flat timing with the kit's own sequential libraries in ``shift``, on run 28's netlists: ``FAIL constrained shift slow 10240 unconstrained endpoints`` and the same at FF, with the four other items of each mode passing.
 - ``make handoff-check-cases``, with two new bad inputs: ``tests/cases/handoff_supply_inputs.lib`` (``VDD is a signal pin, not a supply pin``) and ``tests/cases/handoff_no_port_delays.sdc`` (``4962 unconstrained endpoints``). The five earlier cases still fail for their own causes.
 
-Not checked
------------
-
-The hand-off check reads each netlist with the kit's standard-cell Liberty, which has no views of the tap and filler cells, so OpenSTA's warnings while it links the netlist are not judged. Only the warnings while the parasitics and the constraints are read fail an item.
+The hand-off check used to judge OpenSTA's messages only while the parasitics and the constraints were read, because linking a netlist warns about the kit's tap and filler cells, which have no Liberty. It now also judges the link and passes only those warnings (``module TAPCELL_ASAP7_75t_L not found. Creating black box``, and the same for ``FILLER*`` and ``DECAP*``). A hand-off copy whose slice netlist named ``INVx1_ASAP7_75t_Q`` for one spare inverter failed the four SDC items of the slice on that message, and the manifest, while every other item passed.

@@ -270,6 +270,13 @@ proc check_sdc {level sdc} {
     if {$code ne "0" || ![file exists $::work/$name.result]} {
         return [list 0 "OpenSTA stopped ([last_line $log])"]
     }
+    # The kit's tap and filler cells have no Liberty and are linked as
+    # empty boxes. Any other message while the netlist is linked fails.
+    set found [lsearch -all -inline -not -regexp [messages $log netlist] \
+        {module (TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|SL) not found\. Creating black box}]
+    if {[llength $found]} {
+        return [list 0 "[llength $found] messages while linking the netlist, first: [lindex $found 0]"]
+    }
     foreach mark {parasitics constraints} {
         if {[llength [set found [messages $log $mark]]]} {
             return [list 0 "[llength $found] messages while reading the $mark, first: [lindex $found 0]"]

@@ -36,8 +36,10 @@ if {$level eq "tdi_feeder"} {
     }
 }
 
+puts "handoff_timing: netlist begin"
 read_verilog $folder/$level.v
 link_design $level
+puts "handoff_timing: netlist end"
 
 puts "handoff_timing: parasitics begin"
 read_spef $folder/$level.spef
