@@ -1,6 +1,8 @@
 LEVELS := tdi_slice dose_corrector tdi_feeder
 PARTITIONS := tdi_slice dose_corrector
-THREADS ?= 8
+# run 28 signed off release 1.2 with seven threads, and the base layouts
+# repeat it exactly only with the same count
+THREADS ?= 7
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -26,8 +28,59 @@ endef
 .PHONY: all synth floorplan gpl place views pictures ci ci-flow check-cases FORCE
 all: place views
 
+# Release 1.2's RTL, from which every base layout is built: a copy of rtl/
+# with release 1.3's change to core_registers taken out again, checked
+# against release 1.2's checksums. The copy holds the checksums of its files,
+# so that synthesis restarts only when their content changes.
+BASE_RTL := build/base_rtl
+RELEASE_SUMS := eco/release_1_2.sha1
+
+build/base_rtl.sha: $(wildcard rtl/*.v rtl/*.vh) eco/disable_map.patch $(RELEASE_SUMS) FORCE
+	$(stamp)
+
+$(BASE_RTL)/rtl.sha1: build/base_rtl.sha
+	rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL)/rtl
+	cp rtl/*.v rtl/*.vh $(BASE_RTL)/rtl/
+	patch --quiet --reverse --strip=1 --directory=$(BASE_RTL) < eco/disable_map.patch
+	cd $(BASE_RTL) && grep ' rtl/' $(CURDIR)/$(RELEASE_SUMS) | sha1sum --quiet --strict --check
+	cd $(BASE_RTL) && sha1sum rtl/* > rtl.sha1
+
+# The checksums of release 1.2: its RTL at commit 9144840, and the final
+# layouts of run 28, the build that signed it off (RELEASE_BUILD names that
+# build folder). Written once; every later base build must match them.
+RELEASE_LAYOUTS := tdi_feeder/6_final.def tdi_slice/6_final.def tdi_slice/6_final.gds \
+    dose_corrector/6_final.def dose_corrector/6_final.gds
+.PHONY: release-1-2-sums
+release-1-2-sums:
+	@test -d "$(RELEASE_BUILD)" || { echo "RELEASE_BUILD must name run 28's build folder"; exit 1; }
+	rm -rf build/release_1_2 && mkdir -p build/release_1_2
+	git archive 9144840 rtl | tar -x -C build/release_1_2
+	{ echo "# written by make release-1-2-sums from commit 9144840 and run 28's layouts"; \
+	  cd build/release_1_2 && sha1sum rtl/*; \
+	  cd $(RELEASE_BUILD) && python3 $(CURDIR)/eco/layout_digest.py $(RELEASE_LAYOUTS); } > $(RELEASE_SUMS)
+
+# The base must be release 1.2's layout, bit for bit, before the top's
+# metal-only change is made on it.
+base_check = cd build && python3 $(CURDIR)/eco/layout_digest.py $(RELEASE_LAYOUTS) > base_digests.txt && \
+    if grep -v -e '^\#' -e ' rtl/' $(CURDIR)/$(1) | diff - base_digests.txt; then \
+        echo "base: every layout equals release 1.2's"; \
+    else \
+        echo "base: the layouts differ from release 1.2's"; exit 1; \
+    fi
+
+build/base_check.txt: $(addprefix build/,$(RELEASE_LAYOUTS)) $(RELEASE_SUMS) eco/layout_digest.py
+	$(call base_check,$(RELEASE_SUMS)) > $(CURDIR)/$@.new
+	mv $@.new $@
+
+.PHONY: base-check-case
+base-check-case: $(addprefix build/,$(RELEASE_LAYOUTS))
+	@if ( $(call base_check,tests/cases/release_1_2_altered.sha1) ); then \
+	    echo "base check: passed an altered checksum"; exit 1; \
+	fi
+	@echo "base check: failed on an altered checksum, as it must"
+
 # stage inputs
-SYNTH_INPUTS = flow/common/config.mk flow/$(1)/config.mk $(wildcard rtl/*.v rtl/*.vh)
+SYNTH_INPUTS = flow/common/config.mk flow/$(1)/config.mk $(BASE_RTL)/rtl.sha1
 FLOORPLAN_INPUTS = build/$(1)/1_synth.v constraints/$(1).func.sdc \
     flow/common/open.tcl flow/common/floorplan.tcl flow/common/pins.tcl \
     flow/common/scan_swap.tcl flow/common/pdn_partition.tcl \

@@ -302,10 +302,12 @@ A transfer completes with ``pslverr`` = 1 and changes nothing in these cases.
      - the core is in reset, or its release has not yet reached the APB side
    * - write to ``STRIPE``
      - a stripe is active, or ROWS is 0
-   * - read or write of ``DISABLE`` or ``COEF``
+   * - read or write of ``COEF``
      - a stripe is active, because the coefficient memories are read in every cycle of a stripe
 
-A coefficient write performs a read-modify-write of the memory word that holds 16 columns, so one APB word can be written alone. A disable-map write takes effect in the ``clk`` cycle after it lands.
+``DISABLE`` reads and writes are accepted whether or not a stripe is active, so that a pixel whose blanker fails during a stripe can be masked without ending the stripe. The disable map is held in registers and takes no memory cycle.
+
+A coefficient write performs a read-modify-write of the memory word that holds 16 columns, so one APB word can be written alone. A disable-map write takes effect in the ``clk`` cycle after it lands, which is before ``pready`` rises. Every step whose request is first sampled at a ``clk`` edge after the ``pclk`` edge at which the write completes uses the new map in all 31 masks.
 
 Where two events meet on one resource, the outcome is as follows.
 
@@ -314,8 +316,8 @@ Where two events meet on one resource, the outcome is as follows.
 
    * - Events
      - Outcome
-   * - disable-map write during a step (no stripe active)
-     - masks of that step may show the old or the new map, bit by bit per entry. The order is free.
+   * - disable-map write during a step, with or without a stripe active
+     - masks of that step may show the old or the new map, bit by bit per entry. The order is free. Every later step shows the new map.
    * - coefficient access during a stripe
      - error, as above
    * - request during a step in progress

@@ -318,18 +318,22 @@ A stripe is a fixed number of rows with one coefficient set. One write of ``STRI
      - Dropped, and REQ_OVERRUN is set. A request held high counts once.
    * - ``STRIPE`` write while a stripe is active, or with ROWS = 0
      - Completes with ``pslverr`` and changes nothing.
-   * - Coefficient or disable-map access while a stripe is active
+   * - Coefficient access while a stripe is active
      - Completes with ``pslverr`` and changes nothing, because the coefficient memories are read in every cycle of a stripe.
    * - Coefficient write with no stripe active
      - Read-modify-write of the memory word, so that one APB word can be written alone. Coefficients can be read back.
-   * - Disable-map write with no stripe active
-     - Takes effect in the cycle after it lands. Masks of a step in progress may show either map, and this order is free.
+   * - Disable-map read or write, with or without a stripe
+     - Accepted whenever the core is out of reset. A write takes effect in the cycle after it lands. Masks of a step in progress may show either map, and this order is free. Every step sampled after the write has landed uses the new map in full.
    * - Core reset alone
      - Partitions, sequencer, gearbox, fill count, both FIFO pointers (the FIFO is emptied) and the bridge's core side are reset, and any stripe ends. Coefficients, the disable map and the history contents are kept. ``link_ready`` is 0, accesses to core-side registers complete with ``pslverr`` until the APB side has seen the release, and CORE_RESET is set.
    * - Link reset alone
      - The input register, word count and FIFO write side are reset, and through the ``clk`` synchronizer the read side too. A row that the gearbox has started is finished with zero chunks and written as a blank row. The stripe ends. Rows already complete in the row buffers are still written by the following steps, the rows left to take are cleared and the gearbox takes no further row. LINK_RESET is set. The gearbox resumes at the next row-start mark when a new stripe starts.
    * - APB reset alone
      - APB registers and both sides of the bridge are reset, and a transfer in flight is dropped. ``pready`` stays 0 until the APB side's reset is released. Coefficients, the disable map and the stripe are kept.
+
+**Disable-map writes during a stripe.** A pixel whose blanker fails during a stripe must be masked from the following steps on, and a stripe can carry up to 65,535 rows, so ending it is no remedy. Coefficient accesses stay refused, because both coefficient memories are read in every cycle of a stripe. The disable map is held in flops in each slice and read by the threshold unit alone, so a write needs no free cycle. Until release 1.2 a disable-map access during a stripe was refused like a coefficient access. Release 1.3 accepts it, and that change to ``core_registers`` is the one change made after RTL freeze.
+
+The core registers take a disable-map command at a ``clk`` edge ``I``. The slice's input registers take it at ``I + 1``, and the map word is loaded at edge ``L = I + 2``, where the write lands. ``command_done`` rises at ``I + 3``, so the write has landed before ``pready`` rises. The mask register of entry ``e`` of a step whose request is first sampled at edge ``N`` loads at edge ``N + 6 + e`` from the map as it stands before that edge. Entry ``e`` therefore shows the new word when ``N + 6 + e > L``, and every step whose request is first sampled at edge ``L - 5`` or later uses the new map in all 31 masks. Each of the step's masks shows exactly one version of the 32 columns that the word holds, which the interface specification's bit-by-bit rule includes.
 
 **Why a link reset ends the stripe.** A link reset empties the FIFO, and any rows in it are lost. Take a stripe of 100 rows with the array paused, rows 1 and 2 in the row buffers and the FIFO holding row 3 and part of row 4. After the reset the source resumes with row 4, so only 99 rows will ever arrive. A stripe that stayed active would wait for ever for its 100th row, and every later stripe start and coefficient access would fail. Ending the stripe keeps the rows that are whole, writes the cut row blank and lets software start again.
 
@@ -578,7 +582,7 @@ The specification and a reference model come before the RTL. The model computes,
    * - ``test=underrun``
      - requests with no complete row, inside and outside a stripe, then rows
    * - ``test=access``
-     - every register, the error cases, a coefficient read-modify-write, accesses during a stripe, a disable-map write during a flush step
+     - every register, the error cases, a coefficient read-modify-write, a disable-map write during a flush step. During a stripe with the link at full rate and requests every 32 cycles, disable-map writes to every slice, each checked exactly in the masks of every step sampled after the write completes and under the either-map rule in the step in progress, disable-map reads, and a coefficient read and write that must fail and change nothing
    * - ``test=core_reset``
      - a core reset alone in the middle of a row with the link streaming, checking the kept disable map, the ended stripe and exact rows after restart, accesses during the reset and in the first cycle after it. After a reset of 80 ns, requests sampled at the first and third ``clk`` edges after ``rst_n`` rises must be ignored and one at the fifth must start a step.
    * - ``test=link_reset``

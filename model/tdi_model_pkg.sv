@@ -141,6 +141,16 @@ package tdi_model_pkg;
     tdi_written row;
   endclass
 
+  // a DISABLE write, in doubt while end_time is NEVER
+  class tdi_map_write;
+    int word;
+    bit [31:0] value;
+    bit [31:0] previous;
+    realtime start_time;
+    realtime end_time;
+    bit landed;
+  endclass
+
   // a one-bit flag whose changes are known to lie in time windows
   class tdi_flag;
     string name;
@@ -243,8 +253,8 @@ package tdi_model_pkg;
     bit [15:0] coef [2][COLUMNS];
     bit coef_known [2][COLUMNS];
     row_bits_t disable_map;
-    row_bits_t disable_alt;
-    realtime disable_alt_until;
+    row_bits_t disable_base;
+    tdi_map_write map_writes [$];
 
     // link side
     tdi_row waiting [$];
@@ -289,8 +299,7 @@ package tdi_model_pkg;
           coef_known[s][c] = 0;
         end
       disable_map = '0;
-      disable_alt = '0;
-      disable_alt_until = -1.0;
+      disable_base = '0;
       for (int i = 0; i < 64; i++) begin
         history[i] = null;
         history_step[i] = -1;
@@ -356,32 +365,101 @@ package tdi_model_pkg;
       return coef_known[n / 512][2 * (n % 512)] && coef_known[n / 512][2 * (n % 512) + 1];
     endfunction
 
-    // disable map: masks may show the alternative map up to disable_alt_until
-    function void propose_disable_word(int i, bit [31:0] value);
-      disable_alt = disable_map;
-      disable_alt[32 * i +: 32] = value;
-      disable_alt_until = NEVER;
+    // disable map, as read and as before the listed writes
+    function tdi_map_write propose_disable_word(int i, bit [31:0] value, realtime t);
+      tdi_map_write w;
+      prune_disable(t);
+      w = new();
+      w.word = i;
+      w.value = value;
+      w.previous = disable_map[32 * i +: 32];
+      w.start_time = t;
+      w.end_time = NEVER;
+      w.landed = 0;
+      map_writes.push_back(w);
+      return w;
     endfunction
 
-    function void write_disable_word(int i, bit [31:0] value, realtime until_time);
-      disable_alt = disable_map;
-      disable_map[32 * i +: 32] = value;
-      disable_alt_until = until_time;
+    // landed before t
+    function void land_disable_word(tdi_map_write w, realtime t);
+      w.previous = disable_map[32 * w.word +: 32];
+      w.landed = 1;
+      w.end_time = t;
+      disable_map[32 * w.word +: 32] = w.value;
     endfunction
 
-    function void keep_disable(realtime until_time);
-      if (disable_alt_until >= NEVER)
-        disable_alt_until = until_time;
+    // never landed, but steps sampled up to t may show it
+    function void refuse_disable_word(tdi_map_write w, realtime t);
+      w.landed = 0;
+      w.end_time = t;
+    endfunction
+
+    function void drop_disable_word(tdi_map_write w);
+      foreach (map_writes[i])
+        if (map_writes[i] == w) begin
+          map_writes.delete(i);
+          break;
+        end
+    endfunction
+
+    // a step ends 37 cycles after its request
+    function void prune_disable(realtime t);
+      tdi_map_write w;
+      while (map_writes.size() > 0) begin
+        w = map_writes[0];
+        if (w.end_time >= NEVER || w.end_time + 64 * period > t)
+          break;
+        if (w.landed)
+          disable_base[32 * w.word +: 32] = w.value;
+        void'(map_writes.pop_front());
+      end
+    endfunction
+
+    function tdi_map_write disable_doubt(int i);
+      for (int k = map_writes.size() - 1; k >= 0; k--)
+        if (map_writes[k].word == i && map_writes[k].end_time >= NEVER)
+          return map_writes[k];
+      return null;
     endfunction
 
     function bit [31:0] disable_word(int i);
       return disable_map[32 * i +: 32];
     endfunction
 
-    function row_bits_t disable_alternative(realtime t);
-      if (t <= disable_alt_until)
-        return disable_alt;
-      return disable_map;
+    // map for a mask of step s seen at t, where bits set in free may show either value. A write
+    // applies in full to steps sampled after it completes, and to a step in progress bit by bit.
+    function void mask_map(tdi_step s, realtime t, output row_bits_t map, output row_bits_t free);
+      tdi_map_write w;
+      map = disable_base;
+      free = '0;
+      foreach (map_writes[k]) begin
+        w = map_writes[k];
+        if (t < w.start_time)
+          break;
+        if (w.landed && s.sample_time > w.end_time) begin
+          map[32 * w.word +: 32] = w.value;
+          free[32 * w.word +: 32] = '0;
+        end else if (w.landed) begin
+          free[32 * w.word +: 32] = free[32 * w.word +: 32] | (map[32 * w.word +: 32] ^ w.value);
+          map[32 * w.word +: 32] = w.value;
+        end else if (s.sample_time <= w.end_time) begin
+          free[32 * w.word +: 32] = free[32 * w.word +: 32] | (map[32 * w.word +: 32] ^ w.value);
+        end
+      end
+    endfunction
+
+    // map without the writes of the last 32 cycles before the request
+    function bit map_before_fresh(tdi_step s, row_bits_t map, output row_bits_t undone);
+      bit fresh;
+      fresh = 0;
+      undone = map;
+      foreach (map_writes[k])
+        if (map_writes[k].landed && map_writes[k].end_time < s.sample_time &&
+            map_writes[k].end_time + 32 * period >= s.sample_time) begin
+          undone[32 * map_writes[k].word +: 32] = map_writes[k].previous;
+          fresh = 1;
+        end
+      return fresh;
     endfunction
 
     // link words, in the order transferred
@@ -553,14 +631,14 @@ package tdi_model_pkg;
       return t + COMPLETE_CYCLES * period;
     endfunction
 
-    function tdi_written make_written(tdi_stripe s, tdi_row row);
+    function tdi_written make_written(tdi_stripe s, tdi_row row, row_bits_t map, row_bits_t free);
       tdi_written w;
       w = new();
       w.blank = 0;
       w.row_id = row.id;
       w.stripe = s.number;
       for (int c = 0; c < COLUMNS; c++) begin
-        if (!s.coef_known[c] && !disable_map[c] && !disable_alt[c])
+        if (!s.coef_known[c] && !map[c] && !free[c])
           error($sformatf("column %0d of set %0d is used but its coefficient was never written", c, s.set));
         w.level[c] = byte'(correct(int'(row.gray[c]), s.coef[c]));
       end
@@ -610,12 +688,15 @@ package tdi_model_pkg;
       int chosen_fill;
       row_bits_t image_mask;
       row_bits_t image_mask_alt;
+      row_bits_t map;
+      row_bits_t free;
       tdi_row explain_row;
       tdi_stripe explain_stripe;
       row_bits_t explain_mask;
       explain_row = null;
       explain_stripe = null;
       explain_mask = '0;
+      mask_map(s, t, map, free);
       first = pending_stripe.size() > 0 ? 0 : -1;
       later = -1;
       for (int i = 0; i < pending_stripe.size(); i++)
@@ -642,10 +723,10 @@ package tdi_model_pkg;
         head_slot = pending_slot[index];
         if (!row_ready(head_stripe.slot_row[head_slot]))
           continue;
-        image = make_written(head_stripe, head_stripe.slot_row[head_slot]);
+        image = make_written(head_stripe, head_stripe.slot_row[head_slot], map, free);
         image_fill = (head_slot == 0) ? 1 : (fill >= FILL_MAX) ? FILL_MAX : fill + 1;
-        image_mask = mask_of(image, 0, image_fill, disable_map);
-        image_mask_alt = mask_of(image, 0, image_fill, disable_alternative(t));
+        image_mask = mask_of(image, 0, image_fill, map);
+        image_mask_alt = mask_of(image, 0, image_fill, map ^ free);
         if (image_mask == '0 || image_mask_alt == '0)
           error($sformatf("step %0d: row %0d cannot be told from a blank row at entry 0", s.index, image.row_id));
         if (agrees(seen, image_mask, image_mask_alt)) begin

@@ -153,6 +153,7 @@ package tdi_bench_pkg;
     int steps_dropped = 0;
     int latency_max = 0;
     int mask_reports = 0;
+    int map_bits_shown = 0;
 
     // link source
     int link_mode = LINK_OFF;
@@ -399,6 +400,9 @@ package tdi_bench_pkg;
       row_bits_t seen;
       row_bits_t want;
       row_bits_t want_alt;
+      row_bits_t map;
+      row_bits_t free;
+      row_bits_t undone;
       now_edge = core_cycle;
 
       // core reset seen: nothing is presented
@@ -459,10 +463,15 @@ package tdi_bench_pkg;
             error($sformatf("step %0d: arr_entry of slice %0d is %0d, expected %0d", step_now.index, s,
                             pins.arr_entry[5 * s +: 5], entry));
         end
-        want = model.expected(step_now, entry, model.disable_map);
-        want_alt = model.expected(step_now, entry, model.disable_alternative($realtime));
+        model.mask_map(step_now, $realtime, map, free);
+        want = model.expected(step_now, entry, map);
+        want_alt = model.expected(step_now, entry, map ^ free);
         if (!tdi_model::agrees(seen, want, want_alt) && mask_reports < 8)
           report_mask(entry, seen, want, want_alt);
+
+        // bits changed by a fresh map write
+        if (model.map_before_fresh(step_now, map, undone))
+          map_bits_shown += $countones((want ^ model.expected(step_now, entry, undone)) & ~(want ^ want_alt));
         hold_mask = pins.arr_mask;
         hold_entry = pins.arr_entry;
         hold_set = 1;
@@ -673,7 +682,7 @@ package tdi_bench_pkg;
       wait_core(LAND_CYCLES);
     endtask
 
-    // EXPECT_OK, EXPECT_ERROR or EXPECT_EITHER for DISABLE, COEF and STRIPE while ACTIVE may change
+    // EXPECT_OK, EXPECT_ERROR or EXPECT_EITHER for COEF and STRIPE while ACTIVE may change
     function int active_expect(realtime t_start, realtime t_end);
       int possible;
       possible = model.active.possible(t_start, t_end);
@@ -815,50 +824,42 @@ package tdi_bench_pkg;
       end
     endtask
 
-    // ACTIVE can fall during a transfer once the stripe has taken its last row, and a write that
-    // reaches the core after the fall takes effect
-    function bit active_may_fall();
-      if (model.stripe == null || model.stripe.ended)
-        return 0;
-      return model.stripe.taken == model.stripe.rows && !model.stripe_done();
-    endfunction
-
     task disable_write(int word, bit [31:0] value);
       tdi_transfer x;
-      if ((model.active.possible_at($realtime) & 1) != 0 || active_may_fall())
-        model.propose_disable_word(word, value);
+      tdi_map_write w;
+      w = model.propose_disable_word(word, value, $realtime);
       apb_transfer(1, DISABLE_ADDR + 13'(4 * word), value, x);
       last_transfer = x;
       if (x.aborted)
         return;
       if (!x.failed)
-        model.write_disable_word(word, value, x.end_time + 4 * model.period);
+        model.land_disable_word(w, x.end_time);
       else if (core_expect(x.start_time, x.end_time) == 0 || core_reads_zero(x.start_time))
-        model.keep_disable(x.end_time);
+        model.drop_disable_word(w);
       settle();
-      void'(completion_ok(x, $sformatf("DISABLE[%0d] write", word), active_expect(x.start_time, x.end_time)));
+      void'(completion_ok(x, $sformatf("DISABLE[%0d] write", word), EXPECT_OK));
     endtask
 
     // a write that a reset may have dropped is settled by this read
     task disable_check(int word);
       tdi_transfer x;
+      tdi_map_write doubt;
       bit [31:0] old_word;
-      bit [31:0] new_word;
       apb_transfer(0, DISABLE_ADDR + 13'(4 * word), 0, x);
       if (x.aborted)
         return;
       settle();
-      if (!completion_ok(x, $sformatf("DISABLE[%0d] read", word), active_expect(x.start_time, x.end_time)))
+      if (!completion_ok(x, $sformatf("DISABLE[%0d] read", word), EXPECT_OK))
         return;
       old_word = model.disable_word(word);
-      new_word = model.disable_alt[32 * word +: 32];
-      if (model.disable_alt_until >= NEVER) begin
-        if (x.data == new_word && x.data != old_word)
-          model.write_disable_word(word, new_word, x.end_time);
+      doubt = model.disable_doubt(word);
+      if (doubt != null) begin
+        if (x.data == doubt.value && x.data != old_word)
+          model.land_disable_word(doubt, x.end_time);
         else if (x.data == old_word)
-          model.keep_disable(x.end_time);
+          model.refuse_disable_word(doubt, x.end_time);
         else
-          error($sformatf("DISABLE[%0d] reads %h, neither %h nor %h", word, x.data, old_word, new_word));
+          error($sformatf("DISABLE[%0d] reads %h, neither %h nor %h", word, x.data, old_word, doubt.value));
       end else if (x.data != old_word)
         error($sformatf("DISABLE[%0d] reads %h, expected %h", word, x.data, old_word));
     endtask
@@ -1348,6 +1349,7 @@ package tdi_bench_pkg;
       int member [8];
       int n;
       int word;
+      int shown;
       tdi_transfer x;
       bit [31:0] value;
       bit [12:0] unmapped [12];
@@ -1417,19 +1419,46 @@ package tdi_bench_pkg;
       void'(completion_ok(x, "STATUS write", EXPECT_OK));
       status_expect(4'h0);
 
-      // during a stripe, coefficient and disable-map accesses fail and change nothing
-      stripe_write(40, 0, EXPECT_OK);
+      // during a stripe, coefficient accesses fail and change nothing
+      stripe_write(80, 0, EXPECT_OK);
       wait_images(2);
       n = sparse_word(0, 0, 21);
       coef_check(n);
       coef_write(n, ~model.coef_word(n));
-      disable_check(5);
-      disable_write(5, ~model.disable_word(5));
-      disable_write(9, ~model.disable_word(9));
+
+      // disable-map writes and reads at random points of a step
+      shown = map_bits_shown;
+      for (int i = 0; i < 8; i++) begin
+        word = 8 * (i % 4) + random.range(0, 7);
+        wait_core(random.range(0, 31));
+        if (i % 2 == 0)
+          value = model.disable_word(word) ^ ~unusable(word);
+        else
+          value = random_map(word);
+        disable_write(word, value);
+        disable_check(word);
+      end
+      disable_check(random.range(0, 31));
+      wait_steps(2);
+      if (model.active.possible_at($realtime) != 2)
+        error("the stripe ended before its accesses did");
+      if (map_bits_shown == shown)
+        error("no disable-map write during the stripe changed a mask bit of the step after it");
+      $display("disable-map writes during the stripe changed %0d mask bits of the steps after them", map_bits_shown - shown);
       wait_stripe_end();
       coef_check(n);
-      disable_check(5);
-      disable_check(9);
+
+      // the gearbox has taken the last row, but no step has written it
+      stop_requests();
+      stripe_write(1, 0, EXPECT_OK);
+      wait_core(100);
+      status_expect(4'h1);
+      coef_check(n);
+      coef_write(n, ~model.coef_word(n));
+      stripe_write(5, 0, EXPECT_ERROR);
+      start_requests(32);
+      wait_stripe_end();
+      coef_check(n);
 
       // across the end of a stripe, an access takes effect exactly when it completes without pslverr
       for (int pass = 0; pass < 4; pass++) begin

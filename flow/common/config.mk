@@ -3,7 +3,11 @@
 export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export PLATFORM = asap7
 export WORK_HOME = $(PROJECT_ROOT)/build/$(DESIGN_NAME)/orfs
-export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
+# Every base layout is built from release 1.2's RTL, which the project's
+# Makefile restores from rtl/ and the patch in eco/. The top's metal-only
+# change is synthesized from rtl/ itself (RTL_DIR on make's command line).
+export RTL_DIR ?= $(PROJECT_ROOT)/build/base_rtl/rtl
+export VERILOG_INCLUDE_DIRS = $(RTL_DIR)
 
 # slow corner, LVT as the base threshold
 export CORNER = WC

@@ -2,7 +2,7 @@ export DESIGN_NAME = tdi_feeder
 include $(dir $(DESIGN_CONFIG))/../common/config.mk
 
 # the partitions are hardened apart and stand here as black boxes
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+export VERILOG_FILES = $(addprefix $(RTL_DIR)/, \
     tdi_feeder.v reset_sync.v sync_2ff.v link_input.v row_fifo.v \
     regfile_32x46.v row_reader.v gearbox.v step_sequencer.v \
     apb_slave.v apb_bridge.v core_registers.v clock_gate.v \
