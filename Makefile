@@ -79,6 +79,10 @@ base-check-case: $(addprefix build/,$(RELEASE_LAYOUTS))
 	fi
 	@echo "base check: failed on an altered checksum, as it must"
 
+# the top ships release 1.3's metal-only change; the partitions ship their
+# base layouts
+final_stage = $(if $(filter tdi_feeder,$(1)),7_final,6_final)
+
 # stage inputs
 SYNTH_INPUTS = flow/common/config.mk flow/$(1)/config.mk $(BASE_RTL)/rtl.sha1
 FLOORPLAN_INPUTS = build/$(1)/1_synth.v constraints/$(1).func.sdc \
@@ -207,6 +211,22 @@ GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 PARTITION_GDS = $(foreach level,$(PARTITIONS),build/$(level)/6_final.gds)
 PARTITION_LEFS = $(foreach level,$(PARTITIONS),$(CURDIR)/build/$(level)/$(level).lef)
 
+# stream LEVEL STAGE: the stage's DEF with the cells' and partitions' GDS
+define stream
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output build/$(1)/klayout.lyt \
+	    --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
+	    $(if $(filter tdi_feeder,$(1)),$(PARTITION_LEFS)) --reference-dir build/$(1)
+	GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name=$(1) \
+	    -rd in_def=build/$(1)/$(2).def -rd in_files="$(GDS_FILES) $(if $(filter tdi_feeder,$(1)),$(PARTITION_GDS))" -rd seal_file= \
+	    -rd out_file=build/$(1)/$(2).gds -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds_$(2).log 2>&1
+endef
+
 define route_rules
 build/$(1)/cts.sha: $(call CTS_INPUTS,$(1)) FORCE
 	$$(stamp)
@@ -250,18 +270,7 @@ build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.spef &: build/$
 
 # the LEF paths of the layer setup count from the DEF's folder
 build/$(1)/6_final.gds: build/$(1)/6_final.def $(if $(filter tdi_feeder,$(1)),$(PARTITION_GDS))
-	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output build/$(1)/klayout.lyt \
-	    --lef-files $$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	    $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	    $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	    $$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
-	    $$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
-	    $(if $(filter tdi_feeder,$(1)),$(PARTITION_LEFS)) --reference-dir build/$(1)
-	GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name=$(1) \
-	    -rd in_def=build/$(1)/6_final.def -rd in_files="$$(GDS_FILES) $(if $(filter tdi_feeder,$(1)),$(PARTITION_GDS))" -rd seal_file= \
-	    -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
-	    -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1
+	$$(call stream,$(1),6_final)
 
 # timing at each corner, read from the extracted parasitics where they exist
 report-$(1)-%: build/$(1)/%.odb
@@ -297,15 +306,92 @@ views-$(1): build/$(1)/$(1).lef
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+# Release 1.3's top: rtl/ synthesized as the base was, compared with the
+# base netlists, and the change description applied to the routed base as
+# a metal-only change.
+ECO_CHANGE := eco/disable_map.eco
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_SS_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
+    $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+COMPARE = python3 eco/compare.py --hold=scan_en=0 --hold=scan_mode=0
+
+build/tdi_feeder/eco_synth.sha: flow/common/config.mk flow/tdi_feeder/config.mk $(wildcard rtl/*.v rtl/*.vh) FORCE
+	$(stamp)
+
+build/tdi_feeder/7_synth.v: build/tdi_feeder/eco_synth.sha
+	@mkdir -p build/tdi_feeder/logs
+	$(call timed,tdi_feeder,eco_synth) $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tdi_feeder/config.mk \
+	    SDC_FILE=$(CURDIR)/constraints/tdi_feeder.func.sdc DONT_USE_CELLS="$(DONT_USE)" \
+	    RTL_DIR=$(CURDIR)/rtl WORK_HOME=$(CURDIR)/build/tdi_feeder/orfs_eco \
+	    clean_synth do-yosys-canonicalize do-yosys > build/tdi_feeder/logs/eco_synth.log 2>&1
+	sed '/(\* src = /d' build/tdi_feeder/orfs_eco/results/asap7/tdi_feeder/base/1_2_yosys.v > $@
+
+# The endpoints that the RTL change moves, and proof by simulation that the
+# described change, applied to the routed base, differs from the changed
+# synthesis only where the routed base differs from its own (the scan
+# chains that the flow inserts).
+build/tdi_feeder/7_compare.txt: build/tdi_feeder/1_synth.v build/tdi_feeder/7_synth.v build/tdi_feeder/6_final.odb \
+    eco/compare.py $(ECO_CHANGE)
+	python3 eco/compare.py build/tdi_feeder/1_synth.v build/tdi_feeder/7_synth.v $(KIT_SS_LIBS) > build/tdi_feeder/7_compare_rtl.txt
+	$(COMPARE) build/tdi_feeder/1_synth.v build/tdi_feeder/6_final.v $(KIT_SS_LIBS) > build/tdi_feeder/7_compare_base.txt
+	$(COMPARE) --change=$(ECO_CHANGE) build/tdi_feeder/7_synth.v build/tdi_feeder/6_final.v $(KIT_SS_LIBS) \
+	    > build/tdi_feeder/7_compare_change.txt
+	@tail -1 build/tdi_feeder/7_compare_rtl.txt | sed 's/^/compare: synthesis of rtl\/ against the base synthesis, /'
+	@if diff build/tdi_feeder/7_compare_base.txt build/tdi_feeder/7_compare_change.txt; then \
+	    echo "compare: the change gives the changed synthesis on the routed base" | tee $@; \
+	else \
+	    echo "compare: the change does not give the changed synthesis"; rm -f $@; exit 1; \
+	fi
+
+ECO_METAL_INPUTS = build/tdi_feeder/6_final.odb build/base_check.txt build/tdi_feeder/7_compare.txt $(ECO_CHANGE) \
+    constraints/tdi_feeder.func.sdc flow/tdi_feeder/settings.tcl flow/common/partition_settings.tcl \
+    flow/common/open.tcl flow/common/eco_metal.tcl flow/common/eco_metal.sh
+
+build/tdi_feeder/eco_metal.sha: $(ECO_METAL_INPUTS) FORCE
+	$(stamp)
+
+build/tdi_feeder/7_final.odb build/tdi_feeder/7_final.def build/tdi_feeder/7_final.spef build/tdi_feeder/7_final.v &: \
+    build/tdi_feeder/eco_metal.sha
+	LEVEL=tdi_feeder STAGE_IN=6_final STAGE_OUT=7_final CHANGE_FILE=$(ECO_CHANGE) \
+	    SDC_FILE=constraints/tdi_feeder.func.sdc THREADS=$(THREADS) \
+	    $(call timed,tdi_feeder,eco_metal) flow/common/eco_metal.sh
+
+build/tdi_feeder/7_final.gds: build/tdi_feeder/7_final.def $(PARTITION_GDS)
+	$(call stream,tdi_feeder,7_final)
+
+.PHONY: eco-metal eco-compare-case
+eco-metal: build/tdi_feeder/7_final.gds
+
+# setup and hold through every pin of the change, before and after it
+build/tdi_feeder/reports/eco_paths.txt: build/tdi_feeder/7_final.odb flow/common/eco_timing.tcl $(ECO_CHANGE)
+	@mkdir -p $(@D)
+	for stage in 6_final 7_final; do for mode in func shift; do for corner in slow fast; do \
+	    LEVEL=tdi_feeder STAGE=$$stage MODE=$$mode CORNER=$$corner SDC_FILE=constraints/tdi_feeder.func.sdc \
+	        THREADS=$(THREADS) CHANGE_FILE=$(ECO_CHANGE) $(OPENROAD) flow/common/eco_timing.tcl \
+	        > build/tdi_feeder/logs/eco_paths_$${stage}_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    grep '^paths:' build/tdi_feeder/logs/eco_paths_$${stage}_$${mode}_$$corner.log; \
+	done; done; done > $@.part
+	mv $@.part $@
+
+# a change description without its memory_refused line must fail the comparison
+eco-compare-case: build/tdi_feeder/7_synth.v build/tdi_feeder/6_final.odb
+	$(COMPARE) --change=tests/cases/disable_map_partial.eco build/tdi_feeder/7_synth.v build/tdi_feeder/6_final.v \
+	    $(KIT_SS_LIBS) > build/tdi_feeder/7_compare_case.txt
+	@if diff build/tdi_feeder/7_compare_base.txt build/tdi_feeder/7_compare_case.txt; then \
+	    echo "compare: passed a partial change"; exit 1; \
+	fi
+	@echo "compare: failed on a partial change, as it must"
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 # The project's own checks, on the final databases by default. STAGE=3_place
 # runs them on the placed ones, where flat timing has no parasitics.
 STAGE ?= 6_final
+TOP_STAGE = $(if $(filter 6_final,$(STAGE)),7_final,$(STAGE))
 OWN_DATABASES = SLICE_DB=build/tdi_slice/$(STAGE).odb CORRECTOR_DB=build/dose_corrector/$(STAGE).odb \
-    TOP_DB=build/tdi_feeder/$(STAGE).odb
+    TOP_DB=build/tdi_feeder/$(TOP_STAGE).odb
 OWN_NETLISTS = SLICE_NETLIST=build/tdi_slice/$(STAGE).v CORRECTOR_NETLIST=build/dose_corrector/$(STAGE).v \
-    TOP_NETLIST=build/tdi_feeder/$(STAGE).v $(if $(filter 3_place,$(STAGE)),PARASITICS=none)
+    TOP_NETLIST=build/tdi_feeder/$(TOP_STAGE).v $(if $(filter 3_place,$(STAGE)),PARASITICS=none)
 
 .PHONY: own-checks hold-buffers slvt-share partition-area flat-timing scan-shift reset-xstate
 own-checks: hold-buffers slvt-share partition-area flat-timing scan-shift reset-xstate
@@ -337,7 +423,7 @@ signoff/tdi_feeder.bumps.toml: build/tdi_feeder/2_floorplan.odb scripts/bump_sou
 .PHONY: signoff signoff-levels
 signoff:
 	$(MAKE) gds-tdi_slice views-tdi_slice gds-dose_corrector views-dose_corrector
-	$(MAKE) gds-tdi_feeder signoff/tdi_feeder.bumps.toml
+	$(MAKE) eco-metal build/tdi_feeder/reports/eco_paths.txt signoff/tdi_feeder.bumps.toml
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \
 	$(MAKE) -k own-checks || status=1; \

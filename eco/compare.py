@@ -77,7 +77,8 @@ def read_netlist(path):
             continue
         pins = {}
         for pin in re.finditer(r'\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)', ports, re.S):
-            pins[pin.group(1)] = split_connection(pin.group(2))
+            if pin.group(2).strip():
+                pins[pin.group(1)] = split_connection(pin.group(2))
         instances.append((cell, name, pins))
     inputs, outputs = [], []
     for kind, width, names in re.findall(r'\n\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);', text):
@@ -97,8 +98,33 @@ def register_key(name):
     return name.split('$')[0]
 
 
-def evaluate(path, cells, leaf_value, held):
+def read_change(path):
+    edits = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split('#')[0].split()
+            if fields and fields[0] == 'connect':
+                if len(fields) < 5:
+                    raise SystemExit(f'{path}:{number}: connect needs instance, pin, old and new net')
+                edits.append(fields[1:5])
+    return edits
+
+
+def apply_change(instances, edits):
+    by_name = {name: pins for cell, name, pins in instances}
+    for instance, pin, old, new in edits:
+        if instance not in by_name:
+            raise SystemExit(f'change: no instance {instance}')
+        pins = by_name[instance]
+        current = pins.get(pin, ['-'])[0] if pins.get(pin) else '-'
+        if current != net_key(old):
+            raise SystemExit(f'change: {instance}/{pin} is on {current}, not {old}')
+        pins[pin] = [net_key(new)]
+
+
+def evaluate(path, cells, leaf_value, held, edits=()):
     instances, inputs, outputs = read_netlist(path)
+    apply_change(instances, edits)
     driver = {}
     endpoints = {}
     macro_pins = []
@@ -165,7 +191,10 @@ def evaluate(path, cells, leaf_value, held):
         cell, name, pins, function = driver[net]
         v = {pin: value(nets[0]) for pin, nets in pins.items()
              if cells[cell]['pins'].get(pin, (None,))[0] == 'input'}
-        result = eval(python_expression(function)) & mask
+        if function.strip() in ('0', '1'):
+            result = mask if function.strip() == '1' else 0
+        else:
+            result = eval(python_expression(function)) & mask
         values[net] = result
         return result
 
@@ -180,9 +209,16 @@ def evaluate(path, cells, leaf_value, held):
 def main():
     arguments = sys.argv[1:]
     held = {}
-    while arguments[0].startswith('--hold='):
-        port, level = arguments.pop(0)[7:].split('=')
-        held[port] = (1 << WIDTH) - 1 if level == '1' else 0
+    edits = []
+    while arguments[0].startswith('--'):
+        option = arguments.pop(0)
+        if option.startswith('--hold='):
+            port, level = option[7:].split('=')
+            held[port] = (1 << WIDTH) - 1 if level == '1' else 0
+        elif option.startswith('--change='):
+            edits = read_change(option[9:])
+        else:
+            raise SystemExit(f'unknown option {option}')
     base, changed = arguments[0], arguments[1]
     cells = read_liberty(arguments[2:])
     seeds = {}
@@ -193,7 +229,7 @@ def main():
         return seeds[name]
 
     old = evaluate(base, cells, leaf_value, held)
-    new = evaluate(changed, cells, leaf_value, held)
+    new = evaluate(changed, cells, leaf_value, held, edits)
     differ = 0
     for endpoint in sorted(set(old) | set(new)):
         if endpoint not in old:

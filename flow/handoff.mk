@@ -10,12 +10,12 @@ SIGNOFF_CORNERS := slow fast
 MODES := func shift
 HANDOFF_JOBS ?= 3
 ARRIVAL_REPORT := build/checks/flat_timing/arrival.txt
-final_db = build/$(1)/6_final.odb
+final_db = build/$(1)/$(call final_stage,$(1)).odb
 signoff_spef = build/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 
 # file:database pairs; each file must exist and be newer than its database
 HANDOFF_CHECKS := $(foreach level,$(LEVELS),$(call final_db,$(level)): \
-    build/$(level)/6_final.spef:$(call final_db,$(level)) \
+    build/$(level)/$(call final_stage,$(level)).spef:$(call final_db,$(level)) \
     $(call signoff_spef,$(level),slow):$(call final_db,$(level)) \
     $(call signoff_spef,$(level),fast):$(call final_db,$(level)))
 HANDOFF_FILES :=
@@ -42,8 +42,8 @@ endef
 
 # layout and netlist of every level
 $(foreach level,$(LEVELS), \
-    $(eval $(call handoff_copy,$(level).gds,build/$(level)/6_final.gds,$(call final_db,$(level)))) \
-    $(eval $(call handoff_copy,$(level).v,build/$(level)/6_final.v,$(call final_db,$(level)))))
+    $(eval $(call handoff_copy,$(level).gds,build/$(level)/$(call final_stage,$(level)).gds,$(call final_db,$(level)))) \
+    $(eval $(call handoff_copy,$(level).v,build/$(level)/$(call final_stage,$(level)).v,$(call final_db,$(level)))))
 
 # The kit has one set of RC rules, so sign-off's slow and fast extractions
 # must be the same file, and one copy is delivered.
@@ -93,7 +93,7 @@ HANDOFF_CHECKS += $(foreach level,$(LEVELS),$(ARRIVAL_REPORT):$(call final_db,$(
 
 # the top holds the partitions' layouts and is timed over their views
 HANDOFF_CHECKS += $(foreach level,$(PARTITIONS),$(call final_db,tdi_feeder):$(call final_db,$(level)) \
-    build/tdi_feeder/6_final.gds:build/$(level)/6_final.gds)
+    build/tdi_feeder/$(call final_stage,tdi_feeder).gds:build/$(level)/6_final.gds)
 
 .PHONY: handoff handoff-inputs handoff-check handoff-check-cases
 handoff-inputs:
@@ -132,10 +132,10 @@ define handoff_sdc
 HANDOFF_FILES += $(HANDOFF)/$(1).$(2).$(3).sdc
 
 $(HANDOFF)/$(1).$(2).$(3).sdc: $(HANDOFF_LOGS)/$(1)_sdc.sha
-	LEVEL=$(1) CORNER=$(3) SDC_FILE=constraints/$(1).$(2).sdc SPEF=$(call signoff_spef,$(1),$(3)) \
+	LEVEL=$(1) FINAL_STAGE=$(call final_stage,$(1)) CORNER=$(3) SDC_FILE=constraints/$(1).$(2).sdc SPEF=$(call signoff_spef,$(1),$(3)) \
 	    SDC_OUT=$$@ FIGURES=$(HANDOFF_LOGS)/$(1).$(2).$(3).slack THREADS=$$(THREADS) \
 	    $$(OPENROAD) flow/common/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log 2>&1
-	LEVEL=$(1) CORNER=$(3) SDC_FILE=$$@.part SPEF=$(call signoff_spef,$(1),$(3)) \
+	LEVEL=$(1) FINAL_STAGE=$(call final_stage,$(1)) CORNER=$(3) SDC_FILE=$$@.part SPEF=$(call signoff_spef,$(1),$(3)) \
 	    FIGURES=$(HANDOFF_LOGS)/$(1).$(2).$(3).slack THREADS=$$(THREADS) \
 	    $$(OPENROAD) flow/common/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3)_again.log 2>&1
 	@grep '^sdc:' $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3)_again.log
@@ -162,11 +162,11 @@ define handoff_model
 HANDOFF_FILES += $(HANDOFF)/$(1)_$(if $(filter shift,$(2)),shift_)$(3).lib $(4)
 
 $(HANDOFF)/$(1)_$(if $(filter shift,$(2)),shift_)$(3).lib $(4) &: $(HANDOFF_LOGS)/$(1)_models.sha
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=constraints/$(1).$(2).sdc HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) THREADS=$$(THREADS) \
+	LEVEL=$(1) FINAL_STAGE=$(call final_stage,$(1)) MODE=$(2) CORNER=$(3) SDC_FILE=constraints/$(1).$(2).sdc HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) THREADS=$$(THREADS) \
 	    $(if $(4),WRITE_LEF=1) $$(OPENROAD) flow/common/handoff_views.tcl > $(HANDOFF_LOGS)/model_$(1)_$(2)_$(3).log 2>&1
 endef
 
-MODEL_INPUTS = $(call final_db,$(1)) build/$(1)/6_final.spef $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) \
+MODEL_INPUTS = $(call final_db,$(1)) build/$(1)/$(call final_stage,$(1)).spef $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) \
     flow/$(1)/settings.tcl flow/common/partition_settings.tcl flow/common/open.tcl \
     flow/common/handoff_views.tcl flow/common/view_outline.tcl flow/common/handoff_liberty.tcl scripts/kit_liberty.tcl \
     $(if $(filter tdi_feeder,$(1)),$(foreach level,$(PARTITIONS),build/$(level)/$(level).lef \

@@ -71,7 +71,7 @@ bad_database() {
 # builds, in the background while the bench runs
 make ci-flow > "$logs/ci-flow.out" 2>&1 &
 flow_job=$!
-make build/dose_corrector/1_synth.v build/tdi_feeder/1_synth.v > "$logs/synth.out" 2>&1 &
+make build/dose_corrector/1_synth.v build/tdi_feeder/1_synth.v build/tdi_feeder/7_synth.v > "$logs/synth.out" 2>&1 &
 synth_job=$!
 
 # sources, bench, coverage and mutants
@@ -91,7 +91,7 @@ step early-dose_corrector signoff_step "$logs/early-dose_corrector.txt" \
     run signoff/dose_corrector.toml --early build/dose_corrector/1_synth.v -j 4 --out build/signoff_ci/dose_corrector.early
 # CI builds no partition views, so the top is judged on its own paths whatever an earlier run left in build/
 step early-tdi_feeder signoff_step "$logs/early-tdi_feeder.txt" \
-    run signoff/tdi_feeder.toml --early build/tdi_feeder/1_synth.v -D slice=build/ci/no_views -D corrector=build/ci/no_views \
+    run signoff/tdi_feeder.toml --early build/tdi_feeder/7_synth.v -D slice=build/ci/no_views -D corrector=build/ci/no_views \
     -j 4 --out build/signoff_ci/tdi_feeder.early
 
 # reset assertion reaches functional flops only through plain stages

@@ -17,7 +17,7 @@ proc setting {name default} {
 set netlists [list \
     [setting SLICE_NETLIST build/tdi_slice/6_final.v] \
     [setting CORRECTOR_NETLIST build/dose_corrector/6_final.v] \
-    [setting TOP_NETLIST build/tdi_feeder/6_final.v]]
+    [setting TOP_NETLIST build/tdi_feeder/7_final.v]]
 set with_parasitics [expr {[setting PARASITICS yes] ne "none"}]
 set spef_patterns [dict create \
     top [setting TOP_SPEF build/signoff/tdi_feeder/parasitics/CORNER.spef] \

@@ -6,7 +6,7 @@ set prefixes [expr {[info exists ::env(HOLD_PREFIX)] ? $::env(HOLD_PREFIX) : "ho
 set databases [dict create \
     tdi_slice [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "build/tdi_slice/6_final.odb"}] \
     dose_corrector [expr {[info exists ::env(CORRECTOR_DB)] ? $::env(CORRECTOR_DB) : "build/dose_corrector/6_final.odb"}] \
-    tdi_feeder [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/tdi_feeder/6_final.odb"}]]
+    tdi_feeder [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/tdi_feeder/7_final.odb"}]]
 set causes {sram scan port shift other}
 set cause_names {sram "SRAM inputs" scan "scan shift" port "partition ports" shift "shift mode on functional inputs" other other}
 set failures 0

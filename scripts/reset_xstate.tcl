@@ -8,7 +8,7 @@ set rtl [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
 set netlists [list \
     [expr {[info exists ::env(SLICE_NETLIST)] ? $::env(SLICE_NETLIST) : "build/tdi_slice/6_final.v"}] \
     [expr {[info exists ::env(CORRECTOR_NETLIST)] ? $::env(CORRECTOR_NETLIST) : "build/dose_corrector/6_final.v"}] \
-    [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/tdi_feeder/6_final.v"}]]
+    [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/tdi_feeder/7_final.v"}]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set controls {link_ready arr_valid pready pslverr}
 set failures 0

@@ -44,7 +44,7 @@ proc write_text {path text} {
 set netlist_of [dict create \
     tdi_slice [expr {[info exists ::env(SLICE_NETLIST)] ? $::env(SLICE_NETLIST) : "build/tdi_slice/6_final.v"}] \
     dose_corrector [expr {[info exists ::env(CORRECTOR_NETLIST)] ? $::env(CORRECTOR_NETLIST) : "build/dose_corrector/6_final.v"}] \
-    tdi_feeder [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/tdi_feeder/6_final.v"}]]
+    tdi_feeder [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/tdi_feeder/7_final.v"}]]
 set levels_read [dict create \
     tdi_slice {tdi_slice} \
     dose_corrector {dose_corrector} \

@@ -5,7 +5,7 @@ set limit 25.0
 set databases [dict create \
     tdi_slice [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "build/tdi_slice/6_final.odb"}] \
     dose_corrector [expr {[info exists ::env(CORRECTOR_DB)] ? $::env(CORRECTOR_DB) : "build/dose_corrector/6_final.odb"}] \
-    tdi_feeder [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/tdi_feeder/6_final.odb"}]]
+    tdi_feeder [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/tdi_feeder/7_final.odb"}]]
 set failures 0
 set figures {}
 file mkdir build/checks

@@ -7,7 +7,7 @@ proc setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
-set database [setting TOP_DB build/tdi_feeder/6_final.odb]
+set database [setting TOP_DB build/tdi_feeder/7_final.odb]
 set top_power [setting TOP_POWER build/signoff/tdi_feeder/power/instances.tsv]
 set partition_reports [dict create \
     tdi_slice [setting SLICE_REPORT build/signoff/tdi_slice/report.json] \

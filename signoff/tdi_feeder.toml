@@ -5,14 +5,24 @@ design = "design.json"
 patience = 3
 
 [vars]
-odb = "build/tdi_feeder/6_final.odb"
+odb = "build/tdi_feeder/7_final.odb"
 slice = "build/tdi_slice"
 corrector = "build/dose_corrector"
 
+# release 1.3: the synthesis of rtl/, and the metal-only change on
+# release 1.2's routed top
 [files]
-synth = "build/tdi_feeder/1_synth.v"
+synth = "build/tdi_feeder/7_synth.v"
 odb = "$odb"
-gds = "build/tdi_feeder/6_final.gds"
+gds = "build/tdi_feeder/7_final.gds"
+
+# Every cell, place, port, pin and clock-tree element of the base stays.
+# Left out: netlist and logic, which the change alters by design.
+[frozen]
+start = "build/tdi_feeder/6_final.odb"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 changes release 1.2's routed top in its metal layers alone, with one spare cell"
 
 # row FIFO memories
 [[macro]]
