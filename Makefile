@@ -374,6 +374,13 @@ build/tdi_feeder/reports/eco_paths.txt: build/tdi_feeder/7_final.odb flow/common
 	done; done; done > $@.part
 	mv $@.part $@
 
+# free routing tracks around every spare group of the routed base
+.PHONY: spare-tracks
+spare-tracks: build/tdi_feeder/6_final.odb
+	env DB=build/tdi_feeder/6_final.odb REPORT=build/checks/spare_tracks.txt openroad -exit -no_init scripts/spare_tracks.tcl \
+	    > build/tdi_feeder/logs/spare_tracks.log 2>&1 || { tail -3 build/tdi_feeder/logs/spare_tracks.log; exit 1; }
+	@tail -1 build/checks/spare_tracks.txt
+
 # a change description without its memory_refused line must fail the comparison
 eco-compare-case: build/tdi_feeder/7_synth.v build/tdi_feeder/6_final.odb
 	$(COMPARE) --change=tests/cases/disable_map_partial.eco build/tdi_feeder/7_synth.v build/tdi_feeder/6_final.v \
@@ -423,7 +430,7 @@ signoff/tdi_feeder.bumps.toml: build/tdi_feeder/2_floorplan.odb scripts/bump_sou
 .PHONY: signoff signoff-levels
 signoff:
 	$(MAKE) gds-tdi_slice views-tdi_slice gds-dose_corrector views-dose_corrector
-	$(MAKE) eco-metal build/tdi_feeder/reports/eco_paths.txt signoff/tdi_feeder.bumps.toml
+	$(MAKE) eco-metal build/tdi_feeder/reports/eco_paths.txt spare-tracks signoff/tdi_feeder.bumps.toml
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \
 	$(MAKE) -k own-checks || status=1; \

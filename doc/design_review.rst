@@ -167,6 +167,26 @@ The design was checked by working concrete cases through it, cycle by cycle or w
      - serious
      - Flat timing, the ``shift`` models and the hand-off check read copies of the kit's sequential libraries with that arc's condition removed, as sign-off does, and fail on any unconstrained endpoint. The models give the supplies as power and ground pins.
      - ``make flat-timing``, ``make handoff`` and ``make handoff-check`` on run 28's databases, and their failures on the kit's own libraries and on two new bad inputs (run record "Shift timing through the clock gates")
+   * - C1
+     - A pixel's blanker fails in row 10 of a stripe of 65,535 rows. Release 1.2 refuses every ``DISABLE`` access while a stripe is active, for the same reason as a coefficient access, so the pixel stays exposed until the stripe ends, although the map is held in flops that no memory cycle guards.
+     - serious
+     - ``DISABLE`` accesses are accepted whenever the core is out of reset, and ``COEF`` accesses are still refused during a stripe. A write lands at the slice's map register two ``clk`` edges after the core registers take it, and every step sampled from five edges before that uses the new map in full (specification, Control and errors). This is release 1.3's one change after RTL freeze.
+     - ``test=access``, which fails on release 1.2's RTL (``ERROR 21104500 DISABLE[3] write completes with pslverr``, 20 errors) and passes on release 1.3's, in run 29 and in sign-off's bench of run 30 (run record "Release 1.3: disable-map writes during a stripe, as a metal-only change")
+   * - C2
+     - The change is made on release 1.2's routed top. A script that resizes a gate, adds a buffer or lets the router move a neighbour would change the base layers that the mask set of release 1.2 already holds.
+     - serious
+     - One spare AO22 and eleven pin moves, written as a change description, are applied to the base's final database, and only the seven nets whose pins changed are routed again. Sign-off's ``frozen`` check compares the result with the base, keeping its cells, places, ports, pins, clock tree and the layers from V5 up.
+     - sign-off's ``frozen`` item in runs 29 and 30: no cell added, removed, resized or moved, 7 nets rerouted
+   * - C3
+     - A change made by hand from pin moves can match the intent on the paths that were thought of and differ elsewhere, for example on the coefficient command, which shares the moved net with the map command.
+     - serious
+     - ``eco/compare.py`` simulates the change on the routed base netlist against the synthesis of the changed RTL before anything is routed, and sign-off proves the changed top equal to that synthesis (``equiv``) and to ``rtl/`` (``rtl``).
+     - ``make eco-metal`` (the comparison, and its failure on a description without one line), and sign-off's ``equiv`` and ``rtl`` items in runs 29 and 30
+   * - C4
+     - A design that applied a disable-map write to the masks 40 cycles after it lands, instead of one, still passes the testbench, because at the ports the bench can only bound the landing by the transfer's completion, which comes about 35 ns later.
+     - minor
+     - None at the ports. The specification gives the exact edge, which the RTL meets by construction (a register stage in the core registers and one in the slice).
+     - not covered by a test
 
 
 Reset tests

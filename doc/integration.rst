@@ -391,9 +391,15 @@ The spares need no ``[[allow]]`` entry in sign-off. Its structure and equivalenc
 Using a spare
 ~~~~~~~~~~~~~
 
-A metal-only change is a script on the level's final database. It finds the cells by name, for example every instance that matches ``spare_*_nand2``, and takes the group nearest the logic it changes. For each cell that it uses, the script clears ``dont_touch`` on the instance and on ``spare_G_low`` (``setDoNotTouch 0``), because OpenROAD refuses to connect or disconnect a pin of either (ODB-0369 to ODB-0373). Each input that the change needs is disconnected from ``spare_G_low`` and connected to its new net, and the output is connected to its load. Inputs that the change leaves unused stay on the tie. A cell that is put to use is renamed out of ``spare_*`` (``$inst rename``), because the scan checks hold every ``spare_*`` flop to its tie. A flop that is put to use must also join a chain of its clock domain through ``SI`` and ``SE``, or the scan checks fail it as an unchained flop. Its clock pin is already on a leaf of ``clk``, and at the top a flop for ``link_clk`` or ``pclk`` logic is moved to a leaf of that tree.
+A metal-only change is a change description applied to the level's final database by ``flow/common/eco_metal.tcl``, as a stage after the final one. Release 1.3's change (``eco/disable_map.eco``) is the example. The description names each spare that it uses with its group, and each pin that it moves with the pin's old net, its new net and the reason. The script stops if a pin is not on the old net that the description gives, so a description written for another database cannot be applied. A change is derived from the changed RTL: ``eco/compare.py`` simulates the synthesis of the changed RTL and the base netlist on the same random values and lists every register input, macro input and output port that differs (46 endpoints of ``core_registers`` for release 1.3). It then applies the description to the routed base netlist and must find it equal to the changed synthesis wherever the routed base equals its own synthesis. The scan chains that the flow inserts are the only endpoints excepted, through the ``scan_out`` ports.
 
-Only the nets whose pins changed are routed again. Their wires are removed (``odb::dbWire_destroy``) and they are routed with ``global_route -start_incremental`` and ``-end_incremental`` and then ``detailed_route``. The cells and their places do not change, so only the wiring on the routing layers and their vias differs, which sign-off's ``frozen`` check confirms with ``base_layers`` kept. Signals in a partition route on M2 to M6, and at the top on M2 to M7. A change inside a partition must stay on those layers, because M7 and above belong to the top, and it is made once in the partition's layout, which all four slices share. The supply straps occupy M5 and M6 in the partitions and M8 and M9 at the top. Routed layouts with the spares exist from run 23 on, but the free tracks around each group have not been counted on them.
+The group nearest the logic is taken, by the distance from the group's cell to the centre of the pins that the change touches. For each cell that it uses, the script clears ``dont_touch`` on the instance and on ``spare_G_low`` (``setDoNotTouch 0``), because OpenROAD refuses to connect or disconnect a pin of either (ODB-0369 to ODB-0373). The tie net gets its ``dont_touch`` back afterwards. Each input that the change needs is disconnected from ``spare_G_low`` and connected to its new net, and the output is connected to its load. Inputs that the change leaves unused stay on the tie. The kit has no OR2 among the spares, so release 1.3 uses the group's AO22 with both inputs of each AND pair on one net.
+
+A cell that is put to use keeps its name. Sign-off's ``frozen`` check matches cells by name, and a trial that renamed ``spare_7_ao22`` failed its ``placement`` item with ``spare_7_ao22 (removed)``. The scan checks hold every ``spare_*`` flop to its tie, so a change that needs a flop must first teach ``scripts/scan_shift.tcl`` and ``scripts/check_floorplan.tcl`` which spare flops it uses. Such a flop must also join a chain of its clock domain through ``SI`` and ``SE``, because an unchained flop fails the scan checks. Its clock pin is already on a leaf of ``clk``, and at the top a flop for ``link_clk`` or ``pclk`` logic is moved to a leaf of that tree. Release 1.3 uses no flop.
+
+Only the nets whose pins changed are routed again. Their wires are removed (``odb::dbWire_destroy``) between ``global_route -start_incremental`` and ``-end_incremental``, and ``detailed_route`` then routes them on the level's signal layers, M2 to M7 at the top. The router still visits every tile of the block in its first iteration, so a change of seven nets took 733 s of detailed routing on 7 threads at the top, about as long as one pass of the flow's hold ECO. Should the router stop with DRT-1231, ``flow/common/eco_metal.sh`` routes the named pin's net afresh too and starts again. The cells and their places do not change, which sign-off's ``frozen`` check confirms with ``base_layers``, ``placement`` and ``clock_tree`` kept and its count of rerouted nets. Signals in a partition route on M2 to M6, and a change inside a partition must stay there, because M7 and above belong to the top. It is made once in the partition's layout, which all four slices share. The supply straps occupy M5 and M6 in the partitions and M8 and M9 at the top.
+
+The free tracks around each group are counted on the routed base by ``make spare-tracks`` (``scripts/spare_tracks.tcl``), in a window 5 um around the group's cells. A track is free when no wire or via of any net touches its centre line over the window. At the top most groups among the logic have almost no free M2 and M3 track, so a change rises to M4 or M5 within a few microns of the group.
 
 Open items
 ----------

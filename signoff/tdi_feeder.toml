@@ -16,8 +16,12 @@ synth = "build/tdi_feeder/7_synth.v"
 odb = "$odb"
 gds = "build/tdi_feeder/7_final.gds"
 
-# Every cell, place, port, pin and clock-tree element of the base stays.
-# Left out: netlist and logic, which the change alters by design.
+# Every cell, place, port, pin and clock-tree element of the base stays,
+# and so do the wires and vias from V5 up. The netlist and logic items are
+# left out, because the change alters both by design. M1 to M5 are left
+# out, because the touched nets are routed again there, their pins reached
+# through new VIA12 cuts on M1. A used spare keeps its name, since a
+# renamed one counts as a removed cell.
 [frozen]
 start = "build/tdi_feeder/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
