@@ -163,3 +163,26 @@ Every check was seen to fail on a bad input that the script in ``tests/cases/`` 
      - ``pslverr`` unknown in all 500 samples, FAIL
 
 The flat timing script also failed with the slice's SPEF given for the corrector, on every loaded net of the corrector. It also failed when it looked for sign-off's parasitics under the names ``slow`` and ``fast``, since the files are named by corner (``SS``, ``FF``): every session stopped on the missing file. It has run on the final netlists with sign-off's extracted parasitics of every release build since run 13 (``runs/full_pass.rst``), last in run 28. On run 28's netlists with the kit's own sequential libraries in ``shift``, the unconstrained-endpoint item failed with 10,240 endpoints at both corners, the registers behind the row-buffer gates of the four slices (run record "Shift timing through the clock gates").
+
+Checks of a metal-only change
+-----------------------------
+
+Release 1.3's change adds three checks to ``make eco-metal``, which ``make signoff`` runs ahead of the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measures
+     - Fails on
+   * - ``build/base_check.txt``
+     - the base's final DEF of every level and GDS of each partition against release 1.2's checksums (``eco/release_1_2.sha1``), GDS compared with KLayout's dates cleared (``eco/layout_digest.py``)
+     - any file that differs, and ``make base-check-case`` must fail on a list with one checksum altered
+   * - ``build/tdi_feeder/7_compare.txt``
+     - the change description applied to the routed base netlist against the synthesis of ``rtl/``, by simulation on 65,536 random values at every register input, macro input and output port (``eco/compare.py``)
+     - any endpoint that differs beyond those where the routed base differs from its own synthesis, and ``make eco-compare-case`` must fail on a description without its ``memory_refused`` line
+   * - ``make spare-tracks``
+     - free routing tracks on M2 to M7 in a window 5 um around each spare group of the routed base (``scripts/spare_tracks.tcl``)
+     - a database without routed wires, a group without its ten cells, a layer without a track grid or a window that no track crosses
+
+The comparison is a simulation and no proof. Sign-off's ``equiv`` and ``rtl`` items prove the changed top against the synthesis of ``rtl/`` and against ``rtl/``.

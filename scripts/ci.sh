@@ -68,6 +68,10 @@ bad_database() {
         openroad -exit -no_init tests/cases/floorplan_bad_slice.tcl
 }
 
+# release 1.2's RTL for the base builds, made once ahead of the two builds
+# below, which would both write it
+step base-rtl make build/base_rtl/rtl.sha1
+
 # builds, in the background while the bench runs
 make ci-flow > "$logs/ci-flow.out" 2>&1 &
 flow_job=$!
