@@ -1,24 +1,14 @@
 # Usage: [SLICE_DB=...] [CORRECTOR_DB=...] [TOP_DB=...] [HOLD_PREFIX=hold]
 #        openroad -exit -no_init -threads 4 scripts/hold_buffers.tcl
 
+source scripts/check_common.tcl
+
 set limit 10.0
-set prefixes [expr {[info exists ::env(HOLD_PREFIX)] ? $::env(HOLD_PREFIX) : "hold"}]
-set databases [dict create \
-    tdi_slice [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "build/tdi_slice/6_final.odb"}] \
-    dose_corrector [expr {[info exists ::env(CORRECTOR_DB)] ? $::env(CORRECTOR_DB) : "build/dose_corrector/6_final.odb"}] \
-    tdi_feeder [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/tdi_feeder/7_final.odb"}]]
+set prefixes [setting HOLD_PREFIX hold]
 set causes {sram scan port shift other}
 set cause_names {sram "SRAM inputs" scan "scan shift" port "partition ports" shift "shift mode on functional inputs" other other}
-set failures 0
-set figures {}
+set name_width 16
 file mkdir build/checks
-
-proc report_item {passed name detail} {
-    if {!$passed} {
-        incr ::failures
-    }
-    puts [format "%s  %-16s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-}
 
 proc um2 {master dbu} {
     return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -50,15 +40,6 @@ proc is_hold_buffer {inst} {
 proc input_net {inst} {
     foreach term [$inst getITerms] {
         if {[$term isInputSignal]} {
-            return [$term getNet]
-        }
-    }
-    return NULL
-}
-
-proc output_net {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
             return [$term getNet]
         }
     }
@@ -207,8 +188,4 @@ if {[dict size $results] == 3} {
     report_item 0 flat "needs all three databases"
 }
 
-set file [open build/checks/hold_buffers.txt w]
-puts $file [join $figures \n]
-close $file
-puts "hold_buffers: [expr {$failures ? "FAIL, $failures item(s)" : "PASS"}]"
-exit [expr {$failures ? 1 : 0}]
+finish_check hold_buffers

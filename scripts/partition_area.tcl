@@ -1,23 +1,13 @@
 # Usage: [SLICE_DB=...] [CORRECTOR_DB=...] [TOP_DB=...]
 #        openroad -exit -no_init -threads 4 scripts/partition_area.tcl
 
+source scripts/check_common.tcl
+
 set utilization_target 54.0
 set utilization_tolerance 0.5
 set channel_limit 12.0
-set databases [dict create \
-    tdi_slice [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "build/tdi_slice/6_final.odb"}] \
-    dose_corrector [expr {[info exists ::env(CORRECTOR_DB)] ? $::env(CORRECTOR_DB) : "build/dose_corrector/6_final.odb"}] \
-    tdi_feeder [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/tdi_feeder/7_final.odb"}]]
-set failures 0
-set figures {}
+set name_width 28
 file mkdir build/checks
-
-proc report_item {passed name detail} {
-    if {!$passed} {
-        incr ::failures
-    }
-    puts [format "%s  %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-}
 
 proc open_block {path} {
     set db [odb::dbDatabase_create]
@@ -132,8 +122,4 @@ if {![file readable $path]} {
     lappend figures [format "channel_um_widest  %.3f um, limit %.0f um" $widest $channel_limit]
 }
 
-set file [open build/checks/partition_area.txt w]
-puts $file [join $figures \n]
-close $file
-puts "partition_area: [expr {$failures ? "FAIL, $failures item(s)" : "PASS"}]"
-exit [expr {$failures ? 1 : 0}]
+finish_check partition_area

@@ -1,39 +1,16 @@
 # Usage: [VIEWS="rtl netlist"] [RTL_DIR=rtl] [SLICE_NETLIST=...] [CORRECTOR_NETLIST=...] [TOP_NETLIST=...]
 #        tclsh scripts/reset_xstate.tcl
 
+source scripts/check_common.tcl
+
 set out build/checks/reset_xstate
 file mkdir $out
-set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "rtl netlist"}]
-set rtl [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
-set netlists [list \
-    [expr {[info exists ::env(SLICE_NETLIST)] ? $::env(SLICE_NETLIST) : "build/tdi_slice/6_final.v"}] \
-    [expr {[info exists ::env(CORRECTOR_NETLIST)] ? $::env(CORRECTOR_NETLIST) : "build/dose_corrector/6_final.v"}] \
-    [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/tdi_feeder/7_final.v"}]]
+set views [setting VIEWS "rtl netlist"]
+set rtl [setting RTL_DIR rtl]
+set netlists [dict values $netlist_of]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set controls {link_ready arr_valid pready pslverr}
-set failures 0
-set figures {}
-
-proc report_item {passed name detail} {
-    if {!$passed} {
-        incr ::failures
-    }
-    puts [format "%s  %-20s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-}
-
-proc read_text {path} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    return $text
-}
-
-proc write_text {path text} {
-    set file [open $path.[pid] w]
-    puts -nonewline $file $text
-    close $file
-    file rename -force $path.[pid] $path
-}
+set name_width 20
 
 # cell models
 set models $out/models
@@ -101,8 +78,5 @@ foreach view $views {
     }
 }
 
-set file [open build/checks/reset_xstate.txt w]
-puts $file "reset_xstate_failed_items  $failures"
-close $file
-puts "reset_xstate: [expr {$failures ? "FAIL, $failures item(s)" : "PASS"}]"
-exit [expr {$failures ? 1 : 0}]
+lappend figures "reset_xstate_failed_items  $failures"
+finish_check reset_xstate

@@ -1,19 +1,13 @@
 # Usage: LEVEL=tdi_slice [SLICE_NETLIST=...] [CORRECTOR_NETLIST=...] [TOP_NETLIST=...]
 #        openroad -exit -no_init -threads 4 scripts/scan_shift.tcl
 
+source scripts/check_common.tcl
+
 set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out build/checks/scan_shift/$level
 file mkdir $out
-set failures 0
-set figures {}
-
-proc report_item {passed name detail} {
-    if {!$passed} {
-        incr ::failures
-    }
-    puts [format "%s  %-24s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-}
+set name_width 24
 
 proc finish {} {
     global level failures figures out
@@ -26,25 +20,7 @@ proc finish {} {
     exit [expr {$failures ? 1 : 0}]
 }
 
-proc read_text {path} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    return $text
-}
-
-proc write_text {path text} {
-    set file [open $path.[pid] w]
-    puts -nonewline $file $text
-    close $file
-    file rename -force $path.[pid] $path
-}
-
 # netlists
-set netlist_of [dict create \
-    tdi_slice [expr {[info exists ::env(SLICE_NETLIST)] ? $::env(SLICE_NETLIST) : "build/tdi_slice/6_final.v"}] \
-    dose_corrector [expr {[info exists ::env(CORRECTOR_NETLIST)] ? $::env(CORRECTOR_NETLIST) : "build/dose_corrector/6_final.v"}] \
-    tdi_feeder [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/tdi_feeder/7_final.v"}]]
 set levels_read [dict create \
     tdi_slice {tdi_slice} \
     dose_corrector {dose_corrector} \
@@ -75,16 +51,6 @@ foreach netlist $netlists {
 }
 link_design $level
 set block [ord::get_db_block]
-
-# chain tracing
-proc output_net {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getNet]
-        }
-    }
-    return NULL
-}
 
 # Chain ends reached from a net through buffers and inverters, each as
 # {kind object inverted}: a scan input pin or a scan output port.

@@ -1,21 +1,11 @@
 # Usage: [SLICE_DB=...] [CORRECTOR_DB=...] [TOP_DB=...]
 #        openroad -exit -no_init -threads 4 scripts/slvt_share.tcl
 
-set limit 25.0
-set databases [dict create \
-    tdi_slice [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "build/tdi_slice/6_final.odb"}] \
-    dose_corrector [expr {[info exists ::env(CORRECTOR_DB)] ? $::env(CORRECTOR_DB) : "build/dose_corrector/6_final.odb"}] \
-    tdi_feeder [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/tdi_feeder/7_final.odb"}]]
-set failures 0
-set figures {}
-file mkdir build/checks
+source scripts/check_common.tcl
 
-proc report_item {passed name detail} {
-    if {!$passed} {
-        incr ::failures
-    }
-    puts [format "%s  %-16s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-}
+set limit 25.0
+set name_width 16
+file mkdir build/checks
 
 # Standard cells exclude macros, taps, end caps, fill and decaps.
 foreach {level path} $databases {
@@ -49,8 +39,4 @@ foreach {level path} $databases {
     lappend figures [format "slvt_pct_%s  %.2f%% of cells, limit %.0f%%" $level $share $limit]
 }
 
-set file [open build/checks/slvt_share.txt w]
-puts $file [join $figures \n]
-close $file
-puts "slvt_share: [expr {$failures ? "FAIL, $failures item(s)" : "PASS"}]"
-exit [expr {$failures ? 1 : 0}]
+finish_check slvt_share
