@@ -18,11 +18,12 @@ ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 
 # Every stage depends on a stamp that holds the checksums of its inputs.
 # The stamp is rewritten only when a checksum changes, so dates of a fresh
-# checkout start nothing.
+# checkout start nothing. Two makes side by side (CI) may both refresh
+# the stamp of release 1.2's RTL, so each writes a file of its own first.
 define stamp
 	@mkdir -p $(@D)
-	@sha1sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha1sum $(filter-out FORCE,$^) > $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: all synth floorplan gpl place views pictures ci ci-flow check-cases FORCE

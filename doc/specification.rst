@@ -596,6 +596,8 @@ Every run starts with all three resets held low together for 80 ns from the simu
 
 The goals ``bench_cycles_per_row`` (at most 32.0) and ``bench_mask_latency_cycles`` (at most 8) are read from the workload's figures.
 
+The disable-map writes during a stripe in ``test=access`` have known limits. At the ports the bench bounds the landing of a write only by its completion, about 35 ns later, so a map applied up to 40 cycles late would still pass, and the edge given under Control and errors is met by construction, not by a test. With a 10 ns ``pclk`` against a 32-cycle step, the step in progress first shows a new word at odd entries only. Only columns with a loaded coefficient can show a mask bit, so a word has few visible bits, and the test fails if its writes change no mask bit at all. The read data of a refused coefficient read is not checked, because this specification gives none, and that a refused write changes nothing is checked on one coefficient word.
+
 Sign-off runs the testbench on the RTL and on the synthesized and final netlists, measures line, branch and toggle coverage, and plants mutants, which the testbench must catch. It proves the final netlist equal to the synthesized one and to the RTL, and checks every clock-domain crossing and asynchronous input against its listed scheme. That check is the only cover for the reset race described under Resets, which no simulation can show.
 
 The project's own scripts cover the rest:

@@ -25,7 +25,7 @@ tdi_feeder,max_delays_ns,1
 tdi_feeder,period_ns,1
 tdi_feeder,power_mw,218.065
 tdi_feeder,setup_slack_ns,0.02101
-tdi_feeder,synth_cells,10901
+tdi_feeder,synth_cells,10646
 tdi_feeder,timed_endpoints,12160
 tdi_feeder,wire_length_um,186362
 tdi_slice,bench_cycles_per_row,32
