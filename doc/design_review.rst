@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was checked by working concrete cases through it, cycle by cycle or with numbers: area and pin counts against the floorplan, timing budgets across the partition boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault that such a case showed. The specification carries every fix, and every serious fault is covered by a testbench run, a ``signoff`` run or a script of the project. Testbench runs are named by their ``+test`` argument, and each covering run named for R1 to R12 passes on the present RTL and on the databases of release 1.2 (run 28), except where the row says what fails.
+The design was checked by working concrete cases through it, cycle by cycle or with numbers: area and pin counts against the floorplan, timing budgets across the partition boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault that such a case showed. The specification carries every fix, and every serious fault is covered by a testbench run, a ``signoff`` run or a script of the project. Testbench runs are named by their ``+test`` argument, and each covering run named for R1 to R12 passes on the present RTL and on the databases of release 1.3 (run 30), except where the row says what fails.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Integration notes
 
 The feeder is delivered as one hardened block, ``tdi_feeder``, which is placed four times on the pattern-generator die, once under each 1,024-column quarter of the pixel array. The array lies to the north of each copy and the sibling feeders to the east and west. The block contains four ``tdi_slice`` partitions and one ``dose_corrector`` partition, and its layout and netlist hold them. Its ports and registers are described in the interface specification (Interface of tdi_feeder).
 
-The figures on this page come from run 28, which built release 1.2 from a clean checkout (run record "Runs 23 to 28: the builds of release 1.2"), and from the views that ``make handoff`` collected from its databases. In that run every level gave SIGNOFF PASS and every own check of the project passed, flat timing across the levels included.
+Release 1.3 (run 30, run record "Release 1.3") keeps release 1.2's partitions, whose layouts it rebuilt bit for bit, and changes the top's routed layout in seven nets with one spare cell (section Using a spare). Its sign-off and own checks gave the same figures as run 28, which built release 1.2 from a clean checkout (run record "Runs 23 to 28: the builds of release 1.2"), so the figures on this page are run 28's unless a section names run 30. They include the views that ``make handoff`` collected from run 28's databases. In both runs every level gave SIGNOFF PASS and every own check of the project passed, flat timing across the levels included.
 
 Outline and pins
 ----------------
@@ -270,6 +270,24 @@ In the table, ``LEVEL`` stands for ``tdi_feeder``, ``tdi_slice`` and ``dose_corr
      - ``manifest.txt``
      - the SHA-256 checksum of every other file, the commit of the checkout with any paths that differ from it, and the checksum of each final database
 
+Release 1.3's hand-off (run 30, 40 files, ``make handoff-check`` 31 items) differs from the one that this checkout writes from release 1.2's databases (run 28) in the top's files alone, where the change is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Against release 1.2
+   * - ``tdi_feeder.gds``, ``tdi_feeder.v``, ``tdi_feeder.spef``
+     - changed: the spare AO22 of group 7 connected, eleven pins moved and seven nets routed again
+   * - ``tdi_feeder_*.lib``, ``tdi_feeder.*.sdc``, ``tdi_feeder.lef``
+     - changed in the comment that names their database (``7_final.odb``). The models' arcs move by at most 0.02 ps, and the abstract's pins and obstructions and the constraints are otherwise the same.
+   * - ``clock_arrival.txt``
+     - the first line alone, which names the top's netlist
+   * - ``tdi_slice.*``, ``dose_corrector.*``
+     - the same checksum, except that the GDS files differ in the dates that KLayout writes and the SPEF files in their ``*DATE`` line
+
+Against the hand-off delivered with release 1.2 at 9144840, the partitions' models differ as well, because they now give ``VDD`` and ``VSS`` as supply pins (section Hand-off views above).
+
 The checksums can be verified with ``grep -v '^#' manifest.txt | sha256sum -c`` in the hand-off folder. Every written view names the script and the database that it came from, the abstracts and SDC files in a comment at their head, the models in their ``comment`` attribute and the arrival report in its first line. The GDS, netlists and SPEF are copied unchanged.
 
 Every abstract obstructs each layer that its level uses over the whole outline, M1 to M6 for a partition and M1 to M9 for the top, so a parent router reaches the block only at its pins. The pins of the partitions' abstracts are the same as those that the top's flow has always read. The cell area of every timing model is the area of its outline (20,653.88 um² for the slice, 10,032.21 um² for the corrector and 127,321.89 um² for the top), not the area of the cells inside it.
@@ -382,7 +400,7 @@ A group covers 1.108 um2 and 4.10 um of row, plus twice the level's cell padding
      - 1.02%
      - not judged
 
-The share is taken over the standard cells of the final layouts of run 28, without taps and macros (3,064.8 um2 in the slice, 1,979.5 um2 in the corrector and 1,840.1 um2 at the top). The corrector and the top carry about 1%. The slice carries less, because its utilization check passes below 54.5% and release 1.1's final slice stood at 54.30%, where 1% (27 groups, 0.15 point) would have left 0.05 point for the hold repair of a new build. With 24 groups of the full mix the final slice of run 28 stands at 54.47%. The global placement log of each level lists every group's position.
+Release 1.3 puts one of them to use, the top's ``spare_7_ao22``, so 169 spares are left at the top and every spare of the partitions. The share is taken over the standard cells of the final layouts of run 28, without taps and macros (3,064.8 um2 in the slice, 1,979.5 um2 in the corrector and 1,840.1 um2 at the top). The corrector and the top carry about 1%. The slice carries less, because its utilization check passes below 54.5% and release 1.1's final slice stood at 54.30%, where 1% (27 groups, 0.15 point) would have left 0.05 point for the hold repair of a new build. With 24 groups of the full mix the final slice of run 28 stands at 54.47%. The global placement log of each level lists every group's position.
 
 Only the flops are left without ``dont_touch``, because a ``dont_touch`` sink stops the tree builder (ODB-0370). The other cells and the tie nets are ``dont_touch``, so repair neither sizes, buffers nor removes them. A flop's clock pin is on ``clk``, so the tree builder hangs it on a leaf like any other register. Its ``D``, ``SI`` and ``SE`` are tied low, so it launches and captures nothing. A flop with a tied clock pin would be reported as an unclocked register by ``check_setup``, which the flow's checks and sign-off's ``constrained`` check both run. Scan stitching at global placement and the relinking after the tree skip every ``spare_*`` flop. ``scripts/scan_shift.tcl`` and the chain item of ``scripts/check_floorplan.tcl`` count them as spares, and fail a ``spare_*`` flop that is on a chain or has an input off its tie. The hold-buffer, SLVT and utilization checks count the spares as the ordinary LVT cells that they are.
 
@@ -404,4 +422,4 @@ The free tracks around each group are counted on the routed base by ``make spare
 Open items
 ----------
 
-Release 1.2 (run 28) left no open item, so the project has no ``signoff/pending`` list. The margins that bear on integration: the mask outputs meet setup at SS by 21.0 ps and the request input ``arr_shift_req`` by 120.3 ps, against the array's assumed 450 ps; hold at FF is met by 10.5 ps in the slice, 12.0 ps in the corrector and 12.0 ps at the top; and the flat clock window is 78.4 ps at SS and 68.9 ps at FF against 100 ps. In release 1.1 (run 18) the request met setup by 0.2 ps and the corrector's hold by 1.2 ps.
+Release 1.3 (run 30), like release 1.2 (run 28), left no open item, so the project has no ``signoff/pending`` list. The margins that bear on integration: the mask outputs meet setup at SS by 21.0 ps and the request input ``arr_shift_req`` by 120.3 ps, against the array's assumed 450 ps; hold at FF is met by 10.5 ps in the slice, 12.0 ps in the corrector and 12.0 ps at the top; and the flat clock window is 78.4 ps at SS and 68.9 ps at FF against 100 ps. In release 1.1 (run 18) the request met setup by 0.2 ps and the corrector's hold by 1.2 ps.

@@ -655,7 +655,7 @@ Sign-off plants mutants at each level (``signoff run signoff/LEVEL.toml --only b
      - 7
      - 43
 
-At ``tdi_feeder`` the reset check kills one survivor. Two mutants that no input can tell from the design count as survivors, because the equivalence proof does not finish on the whole top: one that an earlier run had proved equivalent, and one in the gearbox's span test that run 28 drew first. The figures after are run 28's, and the top's mutants check on a4726b3 drew the same 50 with the same verdicts. Every survivor is listed below with the run that kills it or the reason that none can.
+At ``tdi_feeder`` the reset check kills one survivor. Two mutants that no input can tell from the design count as survivors, because the equivalence proof does not finish on the whole top: one that an earlier run had proved equivalent, and one in the gearbox's span test that run 28 drew first. The figures after are run 28's. The top's mutants check on a4726b3, and those of runs 29 and 30 on release 1.3's RTL, drew the same 50 with the same verdicts. Every survivor is listed below with the run that kills it or the reason that none can.
 
 .. list-table::
    :header-rows: 1

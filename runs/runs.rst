@@ -666,10 +666,56 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with the level's function
      - 1,840 cells
      - 
      - :doc:`release_1_2`
+   * - 29
+     - ``tdi_feeder``
+     - metal-only change on run 28's top, GDS, trial sign-off (fails ``levels`` and ``record`` only)
+     - +21.0 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 1,840 cells
+     - 
+     - :doc:`disable_map_eco`
+   * - 30
+     - ``tdi_slice``
+     - routed, GDS, sign-off PASS (release 1.2's layout)
+     - +11.9 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - 3,065 cells
+     - 54.47%
+     - :doc:`release_1_3`
+   * - 30
+     - ``dose_corrector``
+     - routed, GDS, sign-off PASS (release 1.2's layout)
+     - +17.1 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 1,979 cells
+     - 53.84%
+     - :doc:`release_1_3`
+   * - 30
+     - ``tdi_feeder``
+     - metal-only change on the rebuilt base, GDS, sign-off PASS
+     - +21.0 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 1,840 cells
+     - 
+     - :doc:`release_1_3`
 
 Run 20 placed every level of release 1.1 again with spare cells and took the slice through its tree (run record "Spare cells at every level"). Runs 21 and 22 rebuilt the top's ECO, and in run 22 its placement and tree too, with the partitions' views of release 1.1, for the request's margin and the clock window at both corners (run record "Request margin and clock corners"). Only sign-off's timing groups judged them.
 
 Runs 23, 24, 27 and 28 are ``make signoff`` from fresh clones on the flow of release 1.2, run 28 being release 1.2 itself, and runs 25 and 26 rebuilt the top alone from its tree on run 24's partitions (run record "Runs 23 to 28: the builds of release 1.2"). Run 27's figures come from ``signoff run --record`` on its layouts. Their area column gives standard-cell area in um2.
+
+Run 29 made release 1.3's metal-only change on run 28's databases in a working build and rebuilt both partitions from release 1.2's RTL in a fresh clone, which matched run 28's layouts (run record "Release 1.3: disable-map writes during a stripe, as a metal-only change"). Its trial sign-off of the top failed only on ``levels``, because the partitions' sign-off of run 28 read release 1.2's RTL, and on ``record``, because the changed RTL synthesizes to 10,646 cells where 10,901 were recorded. Run 30 is ``make signoff`` from a fresh clone at 8bdfead, release 1.3 (run record "Release 1.3"). A first start of it at ebbdd92 was stopped in the top's tree to renew that record.
 
 Run 19 ran the hold ECO of every level again on the routed databases of release 1.1, with the nets whose wires are cut on their own pins routed again, and every pass routed in one attempt (run record "Top ECO: wire cuts on scan pins stopped the detailed route").
 

@@ -4,31 +4,34 @@ Goldeneye-TDI is the time-delay-integration pattern feeder for one 1,024-column 
 
 ![placed top level](runs/tdi_feeder.png)
 
-Release 1.2 is commit 9144840. Run 28, `make -j2 THREADS=7 signoff` from a fresh clone of that commit with an empty build folder, gave SIGNOFF PASS at every level, the record check included, and every own check passed. Its layouts equal those of run 27, the clean build from which the figures were recorded. `make handoff` and `make handoff-check` passed on its layouts (40 files, 31 items), and `signoff run --release` gave SIGNOFF PASS on every level. Since the release, the hand-off's `shift` models are written so that OpenSTA times the registers behind the slice's clock gates, the models give their supplies as power pins, and flat timing and `make handoff-check` fail on any unconstrained endpoint (run record "Shift timing through the clock gates"). The flow and the layouts are unchanged, the hand-off that this checkout writes from run 28's databases passes `make handoff-check`, and `signoff run --release` at 3ea77b4 gave SIGNOFF PASS again on every level of run 28. Release 1.1 (00bd75a, run 18) still builds from its commit. There are no open items, so the project has no `signoff/pending` list. Of the top's seven surviving mutants, one was first reported in run 28: `u_gearbox.position[0]` inverted in the gearbox's span test. It changes no output, because the span test does not read that bit. The specification (Verification, Mutants) gives the reason for each survivor. Sign-off's mutants check passed.
+Release 1.3 is commit 8bdfead. It accepts disable-map reads and writes while a stripe is active, so that a pixel whose blanker fails during a stripe is masked from the next step on without ending the stripe (specification, Control and errors). Coefficient accesses during a stripe still complete with `pslverr`. The change lies in `core_registers` alone and is the one RTL change after RTL freeze, made for that reason. It was made as a metal-only change on release 1.2's routed top: `make` builds the base of every level from release 1.2's RTL, which it restores from `rtl/` by reversing `eco/disable_map.patch`, checks the partitions' final DEF and GDS and the top's final DEF against run 28's checksums, and then applies the change description `eco/disable_map.eco` to the top's routed base as a stage after the final one. The partitions' layouts and views are those of release 1.2. Run 30, `make -j2 THREADS=7 signoff` from a fresh clone of 8bdfead with an empty build folder, gave SIGNOFF PASS at every level, with the `frozen`, `equiv` and `rtl` items passing at the top and the record check included, and every own check passed. The rebuilt base equals release 1.2's layouts by checksum, and the change's stage repeated run 29's result byte for byte. `make handoff` and `make handoff-check` passed (40 files, 31 items), and `signoff run --release` gave SIGNOFF PASS on `tdi_slice` and `dose_corrector`, while the top's was still running when this was written (run records "Release 1.3: disable-map writes during a stripe, as a metal-only change" and "Release 1.3"). Release 1.2 (9144840, run 28) and release 1.1 (00bd75a, run 18) still build from their commits.
 
-Release 1.2 brings spare cells at every level, stand-alone hand-off views with `make handoff-check`, a request register on a tap of its own and a shift pass that spends only the `func` slack that a path can spare, a clock trim for both corners, an ECO that routes every pass once and repairs setup, and register shares that the partitions' layouts meet. Against release 1.1:
+The change uses one spare cell, the AO22 of the top's group 7, and moves eleven pins. Sign-off's `frozen` check compares the changed top with release 1.2's final database and keeps its ports, clock tree, placement, base layers, pins, pin order, outline and every layer from V5 up. Against release 1.2:
 
-| Figure | Release 1.1 (run 18) | Release 1.2 (run 28) |
+| Figure | Release 1.2 (run 28) | Release 1.3 (run 30) |
 | --- | --- | --- |
-| `func` setup at SS on `arr_shift_req` | +0.2 ps | +120.3 ps |
-| shift hold at FF on `arr_shift_req` | +41.3 ps with 3 HB4 cells | +22.6 ps with one HB4 and one HB1 |
-| flat skew, SS / FF | 81.5 / 87.5 ps | 78.4 / 68.9 ps |
-| flat setup at SS, hold at FF, insertion | +0.2 ps, +6.5 ps, 508.7 ps | +23.5 ps, +12.0 ps, 523.3 ps |
-| sign-off setup at SS, slice / corrector / top | +6.2 / +9.0 / +0.2 ps | +11.9 / +17.1 / +21.0 ps |
-| sign-off hold, slice / corrector / top | +6.5 / +1.2 / +12.0 ps | +10.5 / +12.0 / +12.0 ps |
-| hold buffers, flat / slice / corrector / top | 7.38 / 8.82 / 2.08 / 3.50% | 7.45 / 9.05 / 1.72 / 3.00% |
-| shift cells on functional inputs at the top | counted as partition ports (302) | listed as their own cause (299, 30.5 um2: 256 on `link_data`, 32 on `pwdata`, 9 on `paddr`, 2 on `arr_shift_req`) |
-| spare cells, slice / corrector / top | none | 240 / 180 / 170 cells, 0.87 / 1.01 / 1.02% of standard-cell area |
-| utilization, slice / corrector | 54.30% / 53.69% | 54.47% / 53.84% |
-| standard-cell area, slice / corrector / top (sign-off) | 3,030.1 / 1,964.8 / 1,835.9 um2 | 3,064.8 / 1,979.5 / 1,840.1 um2 |
-| synthesized cells, slice / corrector / top | 15,123 / 13,426 / 10,901 | the same |
-| top ECO, attempts of the first pass | 3 | 1 |
+| `DISABLE` access during a stripe | `pslverr`, no effect | accepted, masks of every later step use the new map |
+| top sign-off setup at SS / hold at FF | +21.0 / +12.0 ps | +21.0 / +12.0 ps |
+| top port skew at SS | 33.5 ps | 33.5 ps |
+| flat skew, SS / FF | 78.4 / 68.9 ps | 78.4 / 68.9 ps |
+| flat insertion at SS | 523.3 ps | 523.3 ps |
+| flat setup at SS, hold at FF (func / shift) | +23.5 ps, +12.0 / +11.9 ps | +23.5 ps, +12.0 / +11.9 ps |
+| spare cells used / left, slice / corrector / top | 0 / 240, 0 / 180, 0 / 170 | 0 / 240, 0 / 180, 1 / 169 |
+| `frozen`: cells added, removed, resized, moved | none | 0, 0, 0, 0 |
+| `frozen`: nets rerouted | none | 7 |
+| worst slack through a moved pin, setup at SS / hold at FF | +320.9 / +102.4 ps | +353.3 / +83.9 ps |
+| synthesized cells of the top | 10,901 | 10,646 (the synthesis of release 1.3's RTL, which `equiv` compares) |
+| top power, workload at TT | 218.06 mW | 218.06 mW |
+
+Release 1.2's changes against release 1.1 are given in its run record ("Runs 23 to 28: the builds of release 1.2").
+
+Closed in release 1.3: the disable map during a stripe, the metal-only change with its frozen check, the count of free routing tracks around the spare groups (`make spare-tracks`), and one copy each of the own checks' shared procedures (`scripts/check_common.tcl`). Nothing is open, so the project has no `signoff/pending` list. Known limits that need no item: the register test bounds the landing of a disable-map write at the ports only by the transfer's completion (design review C4); the slice's `u_history_4` tap stays 10 ps behind its target; the flow's own shift timing in the top's ECO still reads the kit's clock-gate view, where the top has no clock gates; and a used spare keeps its `spare_*` name, since the `frozen` check counts a renamed cell as removed.
 
 RTL freeze is declared at a52d2c0 (RTL and simulation models). From it on, an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The table below is release 1.2's: figures are from run 28 unless a row says otherwise. Sign-off figures come from `signoff run` of the level, with its own extraction. The SRAM and regfile timing views are typical only, so every path through a macro, and the power and drop that rest on the macros, are estimates.
+The table below is release 1.3's: figures are from run 30 unless a row says otherwise. Every one of them equals run 28's, release 1.2's, since the partitions are release 1.2's layouts and the top's change moved no measured figure. Sign-off figures come from `signoff run` of the level, with its own extraction. The SRAM and regfile timing views are typical only, so every path through a macro, and the power and drop that rest on the macros, are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -59,6 +62,7 @@ The table below is release 1.2's: figures are from run 28 unless a row says othe
 | --- | --- |
 | `doc/` | specification, interface, partition contracts and budgets, design review, integration notes, own checks (reStructuredText) |
 | `rtl/` | the design, one module per file; `rtl/tdi_config.vh` sets `SLICE_COLUMNS` |
+| `eco/` | release 1.3's change: the RTL patch against release 1.2, release 1.2's checksums, the change description, and the scripts that compare netlists and layouts |
 | `sim/` | simulation models of the kit's `fakeram7_64x256` and `fakeregfile_32x46` |
 | `model/`, `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | SDC for each level in the `func` and `shift` modes |
@@ -79,4 +83,4 @@ The test command, which CI runs on every change, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on each level, `signoff run --early` on each level, the `tdi_slice` flow through global placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, and the floorplan and scan check, and closes with a line `N passed, N failed`.
 
-`make signoff` builds every level from this checkout to GDS (both partitions side by side under `make -j2`, their LEF, Liberty and clock arrival from the routed layouts, then the top), runs `signoff run` on each level (the partitions side by side, then the top) and the project's own checks (`make own-checks`), and fails unless every level gives SIGNOFF PASS and every own check passes. It runs outside CI. Run 28 ran it as `make -j2 THREADS=7 signoff` from a fresh clone: the build took 32 minutes for both partitions and 52 for the top, and sign-off 13 minutes for the partitions and 76 for the top, which ran beside the `--release` runs (runs/release_1_2.rst). `make handoff` then collects the hand-off views from the final databases (doc/integration.rst). Single stages: `make place-<level>`, `cts-<level>`, `route-<level>`, `eco-<level>`, `final-<level>`, `gds-<level>` and `views-<level>` for the partitions. Every stage writes a database under `build/<level>/` and starts again only when the content of its inputs changes.
+`make signoff` builds every level from this checkout to GDS (both partitions side by side under `make -j2`, their LEF, Liberty and clock arrival from the routed layouts, then the top), runs `signoff run` on each level (the partitions side by side, then the top) and the project's own checks (`make own-checks`), and fails unless every level gives SIGNOFF PASS and every own check passes. It runs outside CI. Run 30 ran it as `make -j2 THREADS=7 signoff` from a fresh clone: the build took 31 minutes for both partitions, 47 for the top's base and 9 for the metal-only change with its GDS, and sign-off 12 minutes for the partitions and 67 for the top, which ran beside the `--release` runs (runs/release_1_3.rst). The own checks then took about 22 minutes. `make eco-metal` runs the change alone: release 1.2's checksums are compared first (`build/base_check.txt`), then the comparison with the synthesis of `rtl/`, then `flow/common/eco_metal.tcl` on the top's routed base. `make handoff` then collects the hand-off views from the final databases (doc/integration.rst). Single stages: `make place-<level>`, `cts-<level>`, `route-<level>`, `eco-<level>`, `final-<level>`, `gds-<level>` and `views-<level>` for the partitions. Every stage writes a database under `build/<level>/` and starts again only when the content of its inputs changes.
