@@ -138,6 +138,10 @@ Every own check passed, and each wrote the same figures file as in run 28: hold 
 
 ``make handoff`` wrote 40 files in 248 s and ``make handoff-check`` passed its 31 items in 62 s. ``make handoff-check-cases`` failed each of its seven bad inputs as it must. Against the hand-off written from run 28's databases, only the top's files changed (integration notes, section Hand-off views). The partitions' files have the same checksums, except for the dates in the GDS files and the ``*DATE`` line of the SPEF files, and their GDS content equals run 28's.
 
-``signoff run --release`` gave SIGNOFF PASS on ``tdi_slice`` and ``dose_corrector``. The top's ``--release`` run, started beside the top's sign-off with 4 threads, was still in its DRC deck when this record was written.
+``signoff run --release`` gave SIGNOFF PASS on every level. The partitions' runs took 37 minutes (slice) and 25 minutes (corrector) on 2 threads each, and the top's 103 minutes on 4 threads, beside the top's sign-off::
+
+    SIGNOFF PASS tdi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dose_corrector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tdi_feeder: 31 passed; not applicable: antenna, rebuilt, faults
 
 Not run in this record: ``make base-check-case`` and ``make eco-compare-case``, which failed as they must in run 29's build (run record of the change).

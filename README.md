@@ -4,7 +4,7 @@ Goldeneye-TDI is the time-delay-integration pattern feeder for one 1,024-column 
 
 ![placed top level](runs/tdi_feeder.png)
 
-Release 1.3 is commit 8bdfead. It accepts disable-map reads and writes while a stripe is active, so that a pixel whose blanker fails during a stripe is masked from the next step on without ending the stripe (specification, Control and errors). Coefficient accesses during a stripe still complete with `pslverr`. The change lies in `core_registers` alone and is the one RTL change after RTL freeze, made for that reason. It was made as a metal-only change on release 1.2's routed top: `make` builds the base of every level from release 1.2's RTL, which it restores from `rtl/` by reversing `eco/disable_map.patch`, checks the partitions' final DEF and GDS and the top's final DEF against run 28's checksums, and then applies the change description `eco/disable_map.eco` to the top's routed base as a stage after the final one. The partitions' layouts and views are those of release 1.2. Run 30, `make -j2 THREADS=7 signoff` from a fresh clone of 8bdfead with an empty build folder, gave SIGNOFF PASS at every level, with the `frozen`, `equiv` and `rtl` items passing at the top and the record check included, and every own check passed. The rebuilt base equals release 1.2's layouts by checksum, and the change's stage repeated run 29's result byte for byte. `make handoff` and `make handoff-check` passed (40 files, 31 items), and `signoff run --release` gave SIGNOFF PASS on `tdi_slice` and `dose_corrector`, while the top's was still running when this was written (run records "Release 1.3: disable-map writes during a stripe, as a metal-only change" and "Release 1.3"). Release 1.2 (9144840, run 28) and release 1.1 (00bd75a, run 18) still build from their commits.
+Release 1.3 is commit 8bdfead. It accepts disable-map reads and writes while a stripe is active, so that a pixel whose blanker fails during a stripe is masked from the next step on without ending the stripe (specification, Control and errors). Coefficient accesses during a stripe still complete with `pslverr`. The change lies in `core_registers` alone and is the one RTL change after RTL freeze, made for that reason. It was made as a metal-only change on release 1.2's routed top: `make` builds the base of every level from release 1.2's RTL, which it restores from `rtl/` by reversing `eco/disable_map.patch`, checks the partitions' final DEF and GDS and the top's final DEF against run 28's checksums, and then applies the change description `eco/disable_map.eco` to the top's routed base as a stage after the final one. The partitions' layouts and views are those of release 1.2. Run 30, `make -j2 THREADS=7 signoff` from a fresh clone of 8bdfead with an empty build folder, gave SIGNOFF PASS at every level, with the `frozen`, `equiv` and `rtl` items passing at the top and the record check included, and every own check passed. The rebuilt base equals release 1.2's layouts by checksum, and the change's stage repeated run 29's result byte for byte. `make handoff` and `make handoff-check` passed (40 files, 31 items), and `signoff run --release` gave SIGNOFF PASS on every level (run records "Release 1.3: disable-map writes during a stripe, as a metal-only change" and "Release 1.3"). Release 1.2 (9144840, run 28) and release 1.1 (00bd75a, run 18) still build from their commits.
 
 The change uses one spare cell, the AO22 of the top's group 7, and moves eleven pins. Sign-off's `frozen` check compares the changed top with release 1.2's final database and keeps its ports, clock tree, placement, base layers, pins, pin order, outline and every layer from V5 up. Against release 1.2:
 
