@@ -120,7 +120,7 @@ The earliest sink of the domain is a slice's SRAM clock pin at SS (``u_slice_0/u
 Resets
 ------
 
-Each domain has its own active-low reset, which is asserted asynchronously and released through a synchronizer in its own clock. The resets may be asserted alone or together and released in any order. Until every reset has been released once, no output other than ``pready`` and ``link_ready`` (both 0) is defined. What each reset clears and keeps, and when the ports respond again, is given in the interface specification (Interface of tdi_feeder, section Resets).
+Each domain has its own active-low reset, which is asserted asynchronously and released through a synchronizer in its own clock. The resets may be asserted alone or together and released in any order. Until every reset has been released once, only ``pready`` and ``link_ready`` are defined. The interface specification (Interface of tdi_feeder, section Resets) gives when each of them is defined, what each reset clears and keeps, and when the ports respond again.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +138,7 @@ Each domain has its own active-low reset, which is asserted asynchronously and r
      - ``pclk``
      - 80 ns
 
-The minimum length assumes that every clock runs at its functional period while the reset is low, because the reset has to cross into the other domains through their synchronizers (Goldeneye-TDI specification, section Resets). In the four-state simulation of run 28 (``make reset-xstate``), ``link_ready``, ``arr_valid``, ``pready`` and ``pslverr`` were known after reset in the RTL and in the final netlist. ``arr_mask`` and ``arr_entry`` stay unknown until the first step writes them, so the array must qualify them with ``arr_valid``.
+The minimum length holds with every clock at its functional period while the reset is low, because the reset has to cross into the other domains through their synchronizers (Goldeneye-TDI specification, section Resets). With a slower ``link_clk`` or ``pclk`` it grows as the interface specification gives. In the four-state simulation of run 28 (``make reset-xstate``), ``link_ready``, ``arr_valid``, ``pready`` and ``pslverr`` were known after reset in the RTL and in the final netlist. ``arr_mask`` and ``arr_entry`` stay unknown until the first step writes them, so the array must qualify them with ``arr_valid``.
 
 Scan and test mode
 ------------------

@@ -159,7 +159,7 @@ Scan chains never cross a clock domain. The chains are numbered as follows.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously to its own clock. Every reset must be held low for at least 80 ns. That covers eight ``pclk`` cycles, so that each of the other domains sees it through its synchronizers, and every handshake between the clocks can be cleared. All three resets may be asserted together, in any order, and released in any order. Until every reset has been released once, no output other than ``pready`` and ``link_ready`` (both 0) is defined.
+Each reset is asserted asynchronously and released synchronously to its own clock. Every reset must be held low for at least 80 ns. That covers eight ``pclk`` cycles, so that each of the other domains sees it through its synchronizers, and every handshake between the clocks can be cleared. All three resets may be asserted together, in any order, and released in any order. Until every reset has been released once, only ``pready`` and ``link_ready`` are defined. ``pready`` is 0 until ``presetn`` has been released, and ``link_ready`` until ``rst_n`` and ``link_rst_n`` have been released, as given below.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +168,7 @@ Each reset is asserted asynchronously and released synchronously to its own cloc
      - What it clears
      - What it keeps
    * - ``rst_n`` alone
-     - the slices' row-buffer fill state and mask pipelines (row-buffer contents are discarded, not cleared), the corrector pipeline, the sequencer, the gearbox, the fill count, the row FIFO (it is emptied), the core side of the APB bridge, ``STATUS``, ``STRIPE``, ``ROW_COUNT`` and ``STEP_COUNT``. Any stripe ends.
+     - the slices' row-buffer fill state (row-buffer contents are discarded, not cleared) and mask pipelines (``arr_mask`` and ``arr_entry`` keep their values), the corrector pipeline, the sequencer, the gearbox, the fill count, the row FIFO (it is emptied), the core side of the APB bridge, ``STATUS``, ``STRIPE``, ``ROW_COUNT`` and ``STEP_COUNT``. Any stripe ends.
      - the coefficients, the disable map and the row history contents. ``RESET_FLAGS.CORE_RESET`` is set.
    * - ``link_rst_n`` alone
      - the FIFO write side, the link word count and the FIFO contents. A row that the gearbox has started is finished with zero pixels and written as a blank row. The stripe ends: rows already complete in the row buffers are still written by the following steps, and the gearbox takes no further row. ``STATUS.LINK_RESET`` is set.
@@ -177,12 +177,16 @@ Each reset is asserted asynchronously and released synchronously to its own cloc
      - the APB registers and both sides of the bridge. A transfer in flight is dropped. ``RESET_FLAGS`` is cleared.
      - the coefficients, the disable map, the stripe and everything else in the core domain
 
+After a core reset that overlaps a link reset, ``STATUS.LINK_RESET`` may be set or clear.
+
 Port behaviour during and after a reset:
 
 * ``link_ready`` falls within 10 ns of ``link_rst_n`` or ``rst_n`` falling, because each reset reaches its logic through synchronizers. It stays 0 until the row FIFO has been emptied after the later of the two releases, and rises within 40 ``link_clk`` cycles of the last release.
-* ``pready`` falls within 3 ``pclk`` cycles of ``presetn`` falling. After ``presetn`` rises it stays 0 through the fourth ``pclk`` edge, and a transfer started after the fifth edge is handled as usual.
-* While the core is in reset, and until the APB side has seen its release (at most 4 ``pclk`` cycles after ``rst_n`` rises), every access to a core-side register completes with ``pslverr`` = 1, changes nothing and reads 0. Accesses to ``RESET_FLAGS`` complete normally.
+* ``pready`` falls within 3 ``pclk`` cycles of ``presetn`` falling. After ``presetn`` rises it stays 0 through the fourth ``pclk`` edge, and from the fifth edge on every transfer is handled as usual, also one whose setup phase came earlier.
+* While the core is in reset, and until the APB side has seen its release (at most 4 ``pclk`` cycles after ``rst_n`` rises), every access to a core-side register completes with ``pslverr`` = 1, changes nothing and reads 0. A transfer that completes within 4 ``pclk`` cycles of ``rst_n`` falling may complete normally, with the outcome of its access before the reset. Accesses to ``RESET_FLAGS`` complete normally.
 * ``arr_valid`` is 0 from the first ``clk`` edge at which the core reset is seen (at most 4 cycles after ``rst_n`` falls) until the first step after the release. A request that arrives during a core reset is ignored, and so is one sampled at any of the first three ``clk`` edges after ``rst_n`` rises. A request sampled at the fourth edge may start a step or be ignored, and one sampled at the fifth edge or later is handled as usual.
+
+The figures in ns assume every clock at its functional period. Where ``link_clk`` or ``pclk`` runs slower, they grow by the same ratio, the larger one if both do.
 
 Data link
 ---------
@@ -197,7 +201,7 @@ The row is a string of 5,120 bits. Bit ``b`` of word ``i`` (``0 <= i < 20``) is 
 
 so each chunk carries eight adjacent columns of every slice. This interleaved order belongs to the link's definition because the feeder regroups a row at one chunk per cycle and cannot reorder it.
 
-The row FIFO holds 32 words. With the gearbox stalled, ``link_ready`` falls early enough that no word is lost, and the link stalls. Words sent while no stripe takes rows wait in the FIFO.
+The row FIFO holds 32 words. With the gearbox stalled, ``link_ready`` falls early enough that no word is lost, and the link stalls. Words sent while no stripe takes rows wait in the FIFO and the gearbox, which hold 36 words together, and the link then stalls.
 
 Array interface
 ---------------
@@ -214,7 +218,7 @@ Every step first writes one row to the history, then reads 31 rows from it. The 
 
 The fill count is the number of rows written since the first row of the latest stripe, the current step's row included, and stops at 63. Writing a stripe's first row sets it to 1. A core reset sets it to 0, so no mask shows a row from before a reset or from before the stripe.
 
-The feeder holds up to two rows in its row buffers. It starts a row of the active stripe when the row's first word is in the FIFO and a row buffer is free, and a step frees the buffer whose row it writes. A started row is complete 48 ``clk`` cycles after its last word is transferred on the link, or 48 cycles after the edge that sampled the request of the step that freed its buffer, whichever is later. A step whose request is sampled after that writes the row. A step whose request is sampled earlier may write the row or a blank row. With the link at full rate or at 20 words in 24 ``link_clk`` cycles, and requests every 32 cycles, every step of a stripe after its first row finds a complete row.
+The feeder holds up to two rows in its row buffers. It starts a row of the active stripe when the row's first word is in the FIFO and a row buffer is free, and a step frees the buffer whose row it writes. A started row is complete 48 ``clk`` cycles after the latest of its last word's transfer on the link, the completion of the ``STRIPE`` write that started its stripe and the edge that sampled the request of the step that freed its buffer, or 32 cycles after the row before it in the stripe is complete, if that is later. A step whose request is sampled after that writes the row. A step whose request is sampled earlier may write the row or a blank row. With the link at full rate or at 20 words in 24 ``link_clk`` cycles, and requests every 32 cycles, every step of a stripe after its first row finds a complete row.
 
 Correction
 ----------
@@ -228,16 +232,16 @@ Each row is corrected with the set that its stripe names. The coefficients have 
 Stripes
 -------
 
-A stripe is a fixed number of rows, exposed with one coefficient set. Writing ``STRIPE`` with no stripe active starts one. The feeder then takes exactly ``STRIPE.ROWS`` rows from the link, in the order received, and takes no more until the next stripe starts. Rows that arrive while no stripe takes rows wait in the FIFO, and the link stalls once it is full. The stripe is active (``STATUS.ACTIVE`` = 1) from the write until its last row has been written to the history.
+A stripe is a fixed number of rows, exposed with one coefficient set. Writing ``STRIPE`` with no stripe active starts one. The feeder then takes exactly ``STRIPE.ROWS`` rows from the link, in the order received, and takes no more until the next stripe starts. Rows that arrive while no stripe takes rows wait in the FIFO and the gearbox, which hold 36 words together, and the link then stalls. The stripe is active (``STATUS.ACTIVE`` = 1) from the write until its last row has been written to the history. After a link reset the stripe stays active until every row that the gearbox had started, the cut row included, has been written.
 
 Steps continue between stripes and write blank rows, so the masks of a stripe empty out over the following 61 steps. If a new stripe's first row is written before that, it sets the fill count to 1 and the old stripe's remaining rows are no longer read.
 
-``STATUS.UNDERRUN`` is set by a step that writes a blank row after the active stripe's first row has been written and before its last row has been written.
+``STATUS.UNDERRUN`` is set by a step that writes a blank row after the active stripe's first row has been written and before its last row has been written. After a link reset the last row is the last one that the gearbox started, and the write of the cut row does not set UNDERRUN.
 
 Registers
 ---------
 
-Registers are 32 bits wide. ``paddr`` is a byte address and bits ``1:0`` are ignored. Every transfer takes at least two ``pclk`` cycles in the access phase, because core-side registers are reached through a request and acknowledge bridge to ``clk``. A write takes effect in the core domain before ``pready`` rises. Bits not listed read 0 and ignore writes. An address not listed reads 0, ignores writes and completes without error.
+Registers are 32 bits wide. ``paddr`` is a byte address and bits ``1:0`` are ignored. Every transfer takes at least two and at most eight ``pclk`` cycles in the access phase, with ``clk`` at its functional period, because core-side registers are reached through a request and acknowledge bridge to ``clk``. For a transfer that waits across the release of ``presetn``, the cycles count from the fifth ``pclk`` edge after it (Resets). A write takes effect in the core domain before ``pready`` rises. Bits not listed read 0 and ignore writes. An address not listed reads 0, ignores writes and completes without error.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +265,7 @@ Registers are 32 bits wide. ``paddr`` is a byte address and bits ``1:0`` are ign
      - ``RESET_FLAGS``
      - APB
      - W1C
-     - ``0`` CORE_RESET, set by every core reset
+     - ``0`` CORE_RESET, set by every core reset and held set until the APB side has seen its release
    * - ``0x000C``
      - ``ROWS_LEFT``
      - core
@@ -271,12 +275,12 @@ Registers are 32 bits wide. ``paddr`` is a byte address and bits ``1:0`` are ign
      - ``ROW_COUNT``
      - core
      - RO
-     - image rows written to the history since the core reset, wrapping
+     - ``31:0`` image rows written to the history since the core reset, wrapping. A row cut by a link reset is not counted.
    * - ``0x0014``
      - ``STEP_COUNT``
      - core
      - RO
-     - steps started since the core reset, wrapping
+     - ``31:0`` steps started since the core reset, wrapping
    * - ``0x0100`` to ``0x017C``
      - ``DISABLE[i]``
      - core
@@ -291,7 +295,7 @@ Registers are 32 bits wide. ``paddr`` is a byte address and bits ``1:0`` are ign
 Errors and order
 ----------------
 
-A transfer completes with ``pslverr`` = 1 and changes nothing in these cases.
+A transfer completes with ``pslverr`` = 1, changes nothing and reads 0 in these cases.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +303,7 @@ A transfer completes with ``pslverr`` = 1 and changes nothing in these cases.
    * - Access
      - Condition
    * - any core-side register
-     - the core is in reset, or its release has not yet reached the APB side
+     - the core is in reset, or its release has not yet reached the APB side, except a transfer that completes within 4 ``pclk`` cycles of ``rst_n`` falling (Resets)
    * - write to ``STRIPE``
      - a stripe is active, or ROWS is 0
    * - read or write of ``COEF``
@@ -327,6 +331,8 @@ Where two events meet on one resource, the outcome is as follows.
    * - stripe start write and the last row of the previous stripe
      - the write is accepted only once ``STATUS.ACTIVE`` reads 0
    * - core reset during an APB transfer to a core-side register
-     - the transfer completes with ``pslverr`` = 1. A write may or may not have taken effect.
+     - the transfer completes with ``pslverr`` = 1, except that one completing within 4 ``pclk`` cycles of ``rst_n`` falling may complete normally (Resets). A write may or may not have taken effect.
+   * - stripe start write and a link reset
+     - the order is free. A stripe that the core starts before it sees the link reset ends with it, and one started later, also while ``link_rst_n`` is low, takes its rows counted from the release.
    * - APB reset during a transfer
      - the transfer is dropped. A write may or may not have taken effect.

@@ -290,7 +290,7 @@ Each slice has two row buffers, and the sequencer keeps a two-entry queue of the
 
 ``D + L <= 32``
 
-With L = 7 the gearbox may take up to D = 25 cycles to start the next row. With requests every 32 cycles and rows back to back, each row then starts D cycles after the write that freed its buffer, and the gearbox never waits. The interface specification promises more, namely that a row is complete within 48 cycles of the step that freed its buffer, and the RTL must meet that figure.
+With L = 7 the gearbox may take up to D = 25 cycles to start the next row. With requests every 32 cycles and rows back to back, each row then starts D cycles after the write that freed its buffer, and the gearbox never waits. The interface specification bounds when a started row is complete (Interface of tdi_feeder, section Array interface), and the RTL must meet that bound.
 
 The buffer may be handed to the gearbox as soon as slot 0 is launched. The first chunk of the new row reaches the buffer L = 7 cycles after leaving the gearbox, which is after the history macros have taken the old row at N+3.
 
@@ -313,7 +313,7 @@ A stripe is a fixed number of rows with one coefficient set. One write of ``STRI
    * - Case
      - Behaviour
    * - Request with no complete row
-     - Slot 0 writes a blank row and ``w`` still advances. UNDERRUN is set only if the active stripe's first row has been written and its last row has not.
+     - Slot 0 writes a blank row and ``w`` still advances. UNDERRUN is set only if the active stripe's first row has been written and its last row has not. After a link reset the last row is the last one that the gearbox started.
    * - Request 31 or fewer cycles after the last accepted one
      - Dropped, and REQ_OVERRUN is set. A request held high counts once.
    * - ``STRIPE`` write while a stripe is active, or with ROWS = 0
@@ -325,9 +325,9 @@ A stripe is a fixed number of rows with one coefficient set. One write of ``STRI
    * - Disable-map read or write, with or without a stripe
      - Accepted whenever the core is out of reset. A write takes effect in the cycle after it lands. Masks of a step in progress may show either map, and this order is free. Every step sampled after the write has landed uses the new map in full.
    * - Core reset alone
-     - Partitions, sequencer, gearbox, fill count, both FIFO pointers (the FIFO is emptied) and the bridge's core side are reset, and any stripe ends. Coefficients, the disable map and the history contents are kept. ``link_ready`` is 0, accesses to core-side registers complete with ``pslverr`` until the APB side has seen the release, and CORE_RESET is set.
+     - Partitions, sequencer, gearbox, fill count, both FIFO pointers (the FIFO is emptied) and the bridge's core side are reset, and any stripe ends. Coefficients, the disable map and the history contents are kept. ``link_ready`` is 0 and CORE_RESET is set. An access to a core-side register that completes later than 4 ``pclk`` cycles after ``rst_n`` falls, and before the APB side has seen the release, completes with ``pslverr``.
    * - Link reset alone
-     - The input register, word count and FIFO write side are reset, and through the ``clk`` synchronizer the read side too. A row that the gearbox has started is finished with zero chunks and written as a blank row. The stripe ends. Rows already complete in the row buffers are still written by the following steps, the rows left to take are cleared and the gearbox takes no further row. LINK_RESET is set. The gearbox resumes at the next row-start mark when a new stripe starts.
+     - The input register, word count and FIFO write side are reset, and through the ``clk`` synchronizer the read side too. A row that the gearbox has started is finished with zero chunks and written as a blank row. The stripe ends, and stays active until every row that the gearbox had started, the cut row included, has been written. Rows already complete in the row buffers are still written by the following steps, the rows left to take are cleared and the gearbox takes no further row. LINK_RESET is set. The gearbox resumes at the next row-start mark when a new stripe starts.
    * - APB reset alone
      - APB registers and both sides of the bridge are reset, and a transfer in flight is dropped. ``pready`` stays 0 until the APB side's reset is released. Coefficients, the disable map and the stripe are kept.
 
@@ -596,7 +596,7 @@ Every run starts with all three resets held low together for 80 ns from the simu
 
 The goals ``bench_cycles_per_row`` (at most 32.0) and ``bench_mask_latency_cycles`` (at most 8) are read from the workload's figures.
 
-The disable-map writes during a stripe in ``test=access`` have known limits. At the ports the bench bounds the landing of a write only by its completion, about 35 ns later, so a map applied up to 40 cycles late would still pass, and the edge given under Control and errors is met by construction, not by a test. With a 10 ns ``pclk`` against a 32-cycle step, the step in progress first shows a new word at odd entries only. Only columns with a loaded coefficient can show a mask bit, so a word has few visible bits, and the test fails if its writes change no mask bit at all. The read data of a refused coefficient read is not checked, because this specification gives none, and that a refused write changes nothing is checked on one coefficient word.
+The disable-map writes during a stripe in ``test=access`` have known limits. At the ports the bench bounds the landing of a write only by its completion, about 35 ns later, so a map applied up to 40 cycles late would still pass, and the edge given under Control and errors is met by construction, not by a test. With a 10 ns ``pclk`` against a 32-cycle step, the step in progress first shows a new word at odd entries only. Only columns with a loaded coefficient can show a mask bit, so a word has few visible bits, and the test fails if its writes change no mask bit at all. The read data of a refused coefficient read is not checked, and that a refused write changes nothing is checked on one coefficient word.
 
 Sign-off runs the testbench on the RTL and on the synthesized and final netlists, measures line, branch and toggle coverage, and plants mutants, which the testbench must catch. It proves the final netlist equal to the synthesized one and to the RTL, and checks every clock-domain crossing and asynchronous input against its listed scheme. That check is the only cover for the reset race described under Resets, which no simulation can show.
 
